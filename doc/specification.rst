@@ -1,0 +1,603 @@
+Tormentil-DBB specification
+===========================
+
+Tormentil-DBB is the receive baseband of the LPWAN end node. It takes 6-bit
+I/Q samples at 2 MS/s from the radio's decimator, finds random-phase
+direct-sequence transmissions with a bank of correlator lanes, tracks one of
+them, deinterleaves and decodes its frame, and delivers the decoded bytes on
+an 8-bit valid/ready stream. A daisy-chained register ring on its own clock
+configures it and reads its status. The block is one flat level (``dbb``) on
+IHP SG13G2 with seven SRAM macros, clocked at 137.5 MHz.
+
+The correlator bank follows section 3.3 of "A 0.4-V UWB Baseband Processor"
+(Sze and Chandrakasan, ISLPED 2007). Every lane sees the same code template
+and starts one cycle after its neighbour, so the lanes finish their
+integrations in successive cycles and one shared threshold stage serves the
+whole bank.
+
+What is seen at the ports and in the ring's fields is given in the interface
+document (Tormentil-DBB interface). This document gives the function, the
+number formats, the units, the memories, the floorplan and the clocking.
+
+Names
+-----
+
+=============================== ===============================================
+item                            name
+=============================== ===============================================
+top module and sign-off level   ``dbb``
+core clock and reset            ``clk`` (137.5 MHz, 7.272 ns), ``rst_n``
+ring clock and reset            ``ring_clk`` (20 MHz, asynchronous), ``ring_rst_n``
+modes                           ``func`` (``scan_en`` = 0, ``test_mode`` = 0),
+                                ``shift`` (``scan_en`` = 1, ``test_mode`` = 1,
+                                both clocks at 50 ns)
+corners                         slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+sizing parameter                ``LANES``, 24 to 40
+=============================== ===============================================
+
+Both resets are asynchronous, active low. SDC clock names equal their ports.
+There is no generated or divided clock. The bank's clock gate belongs to
+``clk``.
+
+Signal flow
+-----------
+
+The front end registers every sample at the pins and counts accepted samples
+in a 32-bit absolute sample count. Each sample goes three ways: to the AGC,
+to the capture unit and to the tracker.
+
+Acquisition works on stored samples. The capture unit writes 2,048
+consecutive samples into a free buffer. The search then replays that buffer
+once for each pass of its pass list. A pass derotates the replayed samples by
+one frequency bin and correlates them against ``LANES`` code phases at once.
+Every lane's result is compared with the threshold, and the best four results
+of the round are kept. When a round ends with a result above the threshold,
+the tracker takes over the live samples at that code phase and bin.
+
+The tracker despreads the live samples with early, prompt and late code,
+closes a code DLL and a Costas carrier loop once per symbol, and turns prompt
+I into one 4-bit soft symbol per symbol. The frame synchronizer finds the sync
+word, fixes the carrier polarity, and marks the block start. The deinterleaver
+collects one block of 2,048 soft symbols, and the Viterbi decoder turns it into
+127 bytes, which leave on ``byte_data``.
+
+Number formats
+--------------
+
+=========================== ====================================================
+quantity                    format
+=========================== ====================================================
+input sample                I and Q, 6-bit two's complement each (-32 to 31)
+stored sample               12 bits, I in bits 11:6, Q in bits 5:0
+buffer word                 96 bits, sample k of the word in bits 12k+11:12k
+derotated sample            I and Q, 8-bit two's complement each
+coherent accumulator        I and Q, 19-bit two's complement each
+magnitude                   19-bit unsigned
+non-coherent sum, metric    19-bit unsigned
+threshold                   19-bit unsigned
+frequency bin               6-bit two's complement (-32 to 31)
+code phase                  11-bit unsigned, in half chips (0 to 2,047)
+phase increment             24-bit, modulo 2^24 (one turn)
+soft symbol                 4-bit two's complement, -7 to 7, 0 is an erasure
+path metric                 9-bit unsigned, modulo 512
+=========================== ====================================================
+
+Every arithmetic shift right (written ``>>>``) rounds towards minus infinity.
+Every product and sum is exact unless a width is given, and a width means the
+result is taken modulo that power of two.
+
+Spreading code
+--------------
+
+The code is a Gold code of 1,023 chips extended by one chip to 1,024, so one
+code period at 1 Mcps spans exactly the 2,048 samples of a buffer.
+
+Two 10-stage shift registers G1 and G2, stages numbered 1 to 10, are set to
+all ones at chip 0 of every period. For chips 0 to 1,022 the chip value is
+
+    c[n] = G1[10] xor G2[a] xor G2[b]
+
+taken before the registers step for chip n. ``a`` and ``b`` are the ring fields
+``code_tap_a`` and ``code_tap_b`` (1 to 10, reset values 2 and 6). At each
+step, stage 1 takes the feedback and stage i takes stage i-1:
+
+- G1 feedback: G1[3] xor G1[10]
+- G2 feedback: G2[2] xor G2[3] xor G2[6] xor G2[8] xor G2[9] xor G2[10]
+
+The extension chip c[1023] is 0. A chip value of 0 stands for +1 and a chip
+value of 1 for -1. The template T[j] for half-chip index j (0 to 2,047) is
+c[j >> 1].
+
+Signal model
+------------
+
+A transmission with code phase p (half chips, 0 to 2,047) reaching a buffer
+carries, at window sample n (0 to 2,047), the template value T[(n - p) mod
+2048]. Its symbols are SF chips long, BPSK, with symbol bit 0 sent as +1 and
+symbol bit 1 as -1. For SF up to 1,024 a symbol starts at every code chip
+whose index is a multiple of SF. For SF above 1,024 a symbol spans SF/1,024
+code periods, each starting at chip 0.
+
+Capture and buffers
+-------------------
+
+A sample is accepted in the cycle after ``rx_valid`` is seen high at the pin
+register. Samples may arrive as often as once every eight cycles.
+
+The two buffers A and B each hold 2,048 samples as 256 words of 96 bits, split
+over two 256x48 macros (bits 47:0 in the first, bits 95:48 in the second).
+Sample n of a buffer is sample n mod 8 of word n >> 3. A buffer is free,
+filling, or full.
+
+While ``search_en`` is 1 and a buffer is free, the capture unit waits for the
+first accepted sample whose absolute count is a multiple of 2,048, then fills
+that buffer with it and the next 2,047 samples, and records the count of its
+first sample (N0). A buffer that is full is handed to the search. When the
+search has finished its round on a buffer, the buffer is free again. Capture
+uses buffer A first, then alternates. With no free buffer, samples are not
+captured, and the next fill again starts on a multiple of 2,048.
+
+Capture stops while the tracker is active, and a fill in progress is
+abandoned, so that the buffer returns to free.
+
+Search
+------
+
+Passes and rounds
+~~~~~~~~~~~~~~~~~
+
+A round runs the whole pass list on one full buffer. The pass list is every
+bin b from ``bin_first`` to ``bin_first + bin_count``, outer, and every group g
+from ``group_first`` to ``group_first + group_count``, inner (both counts are
+stored minus one). Bins wrap in 6-bit two's complement, groups modulo
+G = ceil(2048 / LANES). The pass list fields are taken at the start of a
+round. ``threshold``, ``seg_log2``, ``bin_step`` and the code taps are taken at
+the start of each pass and travel with it.
+
+A pass at bin b and group g tests the ``LANES`` code phases
+
+    p(k) = (g * LANES + k) mod 2048, k = 0 to LANES - 1
+
+Lane k tests phase p(k). When ``LANES`` does not divide 2,048, the last group
+repeats phases of group 0.
+
+Replay
+~~~~~~
+
+A pass streams 2,048 + LANES - 1 samples of the buffer, stream index t = 0
+to 2,047 + LANES - 1, window sample n(t) = (g * LANES + t) mod 2048. The replay
+reads one 96-bit word for every eight samples it hands out, and hands out one
+sample a cycle. Stream sample t whose n(t) is 0 and t > 0 carries the wrap
+mark.
+
+Passes run back to back. The next pass's first read follows in the cycle after
+the last read of the pass before, so that the drain of one pass overlaps the
+next. Every sample and every dump carries a tag of its pass: bin, group,
+threshold, and whether the pass is the first or the last of its round.
+
+Derotation
+~~~~~~~~~~
+
+For bin b the phase increment is inc = b * ``bin_step`` (24 bits), with the
+ring field ``bin_step`` unsigned (reset value 32,768, which makes the bin
+spacing 3.90625 kHz). Window sample n is derotated by the phase
+
+    theta(n) = n * inc (24 bits)
+
+so the phase restarts at 0 on the wrapped sample. With k = theta[23:18], the
+tables are
+
+    cos_tab[k] = round(127 * cos(2 pi k / 64)), sin_tab[k] = cos_tab[(k - 16) mod 64]
+
+where round is to the nearest integer, halves away from zero. The derotated
+sample is
+
+    xi = (i * cos_tab[k] + q * sin_tab[k]) >>> 6
+    xq = (q * cos_tab[k] - i * sin_tab[k]) >>> 6
+
+Both lie in -90 to 90, so they fit 8 bits.
+
+Lanes
+~~~~~
+
+Lane k takes stream samples t = k to k + 2,047 and uses template index
+j = t - k with them. The code line delivers T[j] to lane k, one register for
+each lane, so every lane sees the same template one cycle after its
+neighbour. The segment length is S = 2^``seg_log2`` (4 to 11, reset value 7).
+
+A sample opens a new coherent segment when j mod S = 0 or the sample carries
+the wrap mark. For each sample the lane adds xi * T[j] and xq * T[j] to its
+coherent accumulators (19 bits each), after first dumping the old accumulators
+into the magnitude unit when the sample opens a segment and j > 0. After
+j = 2,047 the last segment is dumped too. The magnitude of a segment is
+
+    mag = max(|ai|, |aq|) + (min(|ai|, |aq|) >> 1)
+
+and the metric of the lane is the sum of the magnitudes of its segments (19
+bits, which cannot overflow since every segment's magnitude is at most 1.5
+times 90 times its length). The magnitude unit accepts a segment end in any
+cycle.
+
+Dumps and the top-four list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane k dumps its metric k cycles after lane 0, so the dumps of a pass arrive
+one a cycle, in lane order, through a reduction tree of equal depth for every
+lane. ``peak_detect`` gives the k-th dump of a pass the phase p(k) and the bin
+of its tag.
+
+A dump is a detection when its metric is greater than the threshold of its
+tag. A detection whose (bin, phase) is already in the list is dropped.
+Otherwise it is inserted at the position equal to the number of valid entries
+whose metric is greater than or equal to its own, if that position is 0 to 3,
+and the entries from there on move down one place, the last one leaving the
+list. The list is cleared before the first dump of the first pass of a round
+is judged. After the last dump of the last pass of a round, the list is
+published to the status fields ``top0`` to ``top3`` and the round count
+increments.
+
+Pass timing
+~~~~~~~~~~~
+
+Counting the edge at which the pass's first read address enters the SRAM as
+edge 0:
+
+========= ============================================================
+edge      stage
+========= ============================================================
+0         word address into the SRAM
+1         96-bit word registered at the macros' pins
+t + 2     stream sample t selected from the word, wrap mark attached
+t + 3     sample t derotated
+t + 4     sample t registered at every lane input (broadcast)
+t + 5     sample t in lane accumulators (P = 5)
++1        last magnitude added to the non-coherent sum, dump register
++2        OR of a group of lanes
++3        OR of the groups, threshold compare
++4        dump judged into the top-four list (B = 4)
+========= ============================================================
+
+The last stream sample is t = 2,046 + LANES. Its lane enters the list at
+edge 2,046 + LANES + 5 + 4 = 2,048 + LANES + 7. This edge count is the pass
+time, reported in the status field ``pass_cycles`` for the last pass that
+finished. It meets the requirement of at most 2,048 + LANES + 8 cycles
+(edge 0 to edge 2,048 + LANES + 7 is 2,048 + LANES + 8 cycles counted
+inclusively). Replay read to the farthest lane's accumulator is 5 cycles,
+under the bound of 8.
+
+Handover
+~~~~~~~~
+
+A round whose entry ``top0`` is valid is an acquisition. With ``track_en`` at
+1 the search then stops, the bank's clock gate closes, and the tracker starts
+from ``top0`` (bin b, phase p) and the buffer's first sample count N0. With
+``track_en`` at 0 the search goes on with the next round. When ``search_en``
+is 0 the search stops at the end of the current round.
+
+Tracking
+--------
+
+Start
+~~~~~
+
+The tracker starts at the first accepted sample whose absolute count Ns is a
+multiple of 4,096 and at least 256 samples after the acquisition. Its carrier
+increment starts at inc(b), its carrier phase at 0, and its code phase at
+
+    code = (((Ns - N0 - p) mod 2048) << 21) + (Ns - N0) * aid(inc(b))   (32 bits)
+
+where the aiding term of a carrier increment f is
+
+    aid(f) = (f * 27962) >>> 28
+
+The constant 27,962 is 2^28 / 9,600 rounded, which converts a carrier
+increment at 2.4 GHz into code Doppler in units of 2^-21 half chips a sample.
+
+Per sample
+~~~~~~~~~~
+
+Each accepted sample is processed with the carrier phase and code phase before
+their update. The carrier phase (24 bits) derotates the sample as in the search
+(same tables, k from bits 23:18). With h = code[31:21] (half chips):
+
+- prompt chip: c[h >> 1]
+- early chip: c[((h + 1) mod 2048) >> 1]
+- late chip: c[((h - 1) mod 2048) >> 1]
+
+The derotated sample times each chip is added to the early, prompt and late
+accumulators (I and Q, 24 bits each). Then
+
+    carrier phase += carrier increment            (24 bits)
+    code += 2^21 + aid(carrier increment)         (32 bits)
+
+Symbols
+~~~~~~~
+
+A sample whose prompt chip index h >> 1 is a multiple of min(SF, 1,024), and
+whose predecessor's prompt chip index was not, starts a symbol. For SF above
+1,024 only every (SF / 1,024)-th such start counts, counted from the first
+period start after the tracker is locked. SF = 2^``sf_log2`` (4 to 13, reset
+value 4). At a symbol start the accumulators of the ending symbol (Ei, Eq, Pi,
+Pq, Li, Lq) are closed, the new sample goes into cleared accumulators, and the
+loops update once, in this order:
+
+1. Magnitudes: mE and mL as in the search (max plus half the min).
+2. Code loop: code += ((mE - mL) * 4,096) >>> ``dll_shift``.
+3. Costas discriminator: e = Pq if Pi >= 0, else -Pq.
+4. Carrier phase += (e * 256) >>> ``pll_shift_p``; carrier increment += e >>>
+   ``pll_shift_i``.
+5. Lock count: +1 (at most 15) when |Pi| >= 2 |Pq|, else -1 (at least 0).
+6. Soft symbol: Pi >>> ``soft_shift``, saturated to -7 to 7.
+
+The first symbol start after the tracker starts closes no symbol. The lock
+count starts at 8. The tracker is locked once the count reaches 15 and stays
+locked until it falls to 0. When the count falls to 0 the tracker stops, and
+the search starts again with capture. Ring fields used by the tracker are
+taken at symbol starts.
+
+Frame synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame is a preamble of alternating symbols (+1, -1, ...), a 32-symbol sync
+word, and ``frame_blocks`` + 1 coded blocks of 2,048 symbols. The sync word is
+0x1ACFFC1D, sent most significant bit first, bit 0 as +1.
+
+While the tracker is locked and no frame is open, ``frame_sync`` correlates
+the last 32 soft symbols s with the sync pattern w (+1 or -1),
+corr = sum of s * w. When |corr| >= ``sync_threshold`` (reset value 160) a frame
+opens. Polarity is the sign of corr. Every later soft symbol of the frame is
+multiplied by the polarity and passed to the deinterleaver with its position
+in the block. The first block starts at the symbol after the sync word. The
+frame closes after its last block, or when the tracker loses lock, in which
+case the open block is discarded and ``frame_aborts`` increments.
+
+Deinterleaver
+~~~~~~~~~~~~~
+
+A block of 2,048 received symbols r[m] is written by rows into a matrix of
+32 rows and 64 columns (row m >> 6, column m mod 64) and read by columns, so
+deinterleaved symbol o is
+
+    e[o] = r[(o mod 32) * 64 + (o >> 5)]
+
+The transmitter's interleaver is the inverse, r[row * 64 + col] = e[col * 32 +
+row]. Symbols that arrive while a block is read out wait in a 16-entry FIFO. A
+symbol that arrives while that FIFO is full is replaced by an erasure (0) at
+its own place in the block, and ``drop_count`` increments (saturating at
+65,535), so later blocks keep their alignment.
+
+Convolutional code and Viterbi decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code is K = 7, rate 1/2. The encoder register r[6:0] holds the current
+input bit in r[6] and the six previous bits in r[5:0], the most recent in
+r[5]. Each input bit gives two coded bits, first parity(r & 0o171), then
+parity(r & 0o133). A block is 1,024 input bits from state 0: 1,016 data bits
+(127 bytes, each byte most significant bit first), 2 zero pad bits and 6 zero
+tail bits, so 2,048 coded bits e[0] to e[2,047].
+
+The decoder's state s is the six most recent input bits, s[5] the most recent.
+A step with input u moves state s to {u, s[5:1]}. The branch metric of the
+step that consumes soft symbols e[2i] and e[2i+1] is
+
+    bm = d(e[2i], o0) + d(e[2i+1], o1), d(x, 0) = 7 - x, d(x, 1) = 7 + x
+
+with o0 and o1 the coded bits of that transition (register {u, s}). Each new
+state keeps the smaller of its two candidate sums, compared modulo 512 (a < b
+when (a - b) mod 512 >= 256), and on a tie the predecessor whose dropped bit
+is 0. Its decision bit is the dropped bit of the winner. Path metrics start at
+0 for state 0 and 112 for every other state at each block.
+
+Traceback
+~~~~~~~~~
+
+The two survivor banks hold 256 steps each. The add-compare-select units fill
+one bank, steps 0 to 255 into bank 0, 256 to 511 into bank 1, 512 to 767 into
+bank 0 and 768 to 1,023 into bank 1, and stop while a traceback runs.
+
+- After steps 511 and 767: trace back 512 steps from the best state (smallest
+  metric, modular compare, lowest index on a tie) and emit the bits of the
+  older 256 steps.
+- After step 1,023: trace back 512 steps from state 0 and emit the bits of
+  steps 512 to 767, then trace back 256 steps from state 0 and emit the bits of
+  steps 768 to 1,023.
+
+A traceback from state s' with decision bit d goes to state {s'[4:0], d}, and
+the step's decoded bit is s'[5]. Bits are emitted in order of step after a
+256-bit reorder. Of each block, bits 0 to 1,015 leave as 127 bytes, and the
+pad and tail bits are dropped. Every decoded bit has at least 256 steps behind
+it. A block takes about 2,800 cycles of decoding, far below the 524,288 cycles
+in which a block arrives at SF 16 with the fastest sample strobe.
+
+Byte output
+~~~~~~~~~~~
+
+Bytes leave in order on ``byte_data`` under ``byte_valid`` and ``byte_ready``.
+A full output FIFO stalls the traceback, then the add-compare-select units,
+then the read-out of the deinterleaver, and last the symbol FIFO.
+
+AGC
+---
+
+The AGC counts, over windows of 256 accepted samples, the samples whose
+max(|i|, |q|) is at least 24 (high count) and at least 12 (mid count). At the
+end of a window, with ``agc_en`` at 1, the gain steps down by one (at least 0)
+when the high count is greater than ``agc_high``, else up by one (at most 63)
+when the mid count is less than ``agc_low``. With ``agc_en`` at 0 the gain is
+``agc_init``. ``agc_gain`` is a register output.
+
+Control ring
+------------
+
+The ring station is a 336-bit shift register clocked by ``ring_clk``, with
+configuration fields in bits 129:0 and status fields in bits 335:130 (field map
+in the interface document). ``ring_capture`` loads the configuration register
+and the latest status into the shift register, ``ring_shift`` shifts it one
+bit from ``ring_in`` towards ``ring_out``, and ``ring_update`` copies its
+configuration fields into the configuration register and starts a transfer to
+the core.
+
+Transfers in both directions are four-phase req/ack handshakes through
+two-stage synchronizers, with the data held stable from req to ack. The core
+sends its status continually, and the ring keeps the last status it received.
+After its own reset, a sender waits until its synchronized ack reads low before
+it loads data or raises req. A receiver acts only on a req rise seen while its
+own ack is low.
+
+The core's reset state is a ring status bit (``core_reset``). While the core is
+in reset, req to the core stays low, and when the core leaves reset the ring
+sends the configuration register again by itself. A ``ring_update`` during an
+open transfer is held pending and the last one wins (``update_pending`` is set
+meanwhile). The core applies new configuration at the next pass or round start
+(search), symbol start (tracking), window end (AGC) or frame start (frame
+sync), never inside one.
+
+Resets
+------
+
+A reset ends in the cycle in which its synchronized release reaches the logic,
+and every port accepts a transfer from the next cycle on. While a domain is in
+reset its ports accept nothing: ``rx_valid`` and ``byte_ready`` are ignored,
+``byte_valid`` is low, and ``ring_out`` is low. ``byte_valid`` falls
+asynchronously when ``rst_n`` is asserted.
+
+A core reset alone returns every core unit to its reset state: buffers free,
+search idle, tracker stopped, decoder and FIFOs empty, configuration at reset
+values until the ring resends it. A ring reset alone returns the ring's shift
+register, configuration register and status copy to reset values. The core
+keeps its configuration and goes on working, and the next status transfer
+refreshes the ring's copy. A ``ring_shift`` in the first two ring cycles after
+``ring_rst_n`` rises falls inside the reset release and is not accepted.
+
+Memories
+--------
+
+============================== ====================================== ===================================================
+instances                      macro                                  use
+============================== ====================================== ===================================================
+``cap_a0`` ``cap_a1``          RM_IHPSG13_1P_256x48_c2_bm_bist        buffer A, bits 47:0 and 95:48 of each word
+``cap_b0`` ``cap_b1``          RM_IHPSG13_1P_256x48_c2_bm_bist        buffer B
+``surv0`` ``surv1``            RM_IHPSG13_1P_256x64_c2_bm_bist        survivor banks, one 64-bit decision word a step
+``ileave``                     RM_IHPSG13_1P_256x32_c2_bm_bist        one block of 2,048 soft symbols, eight to a word
+============================== ====================================== ===================================================
+
+Every SRAM output goes straight into a register at the macro's pins, with no
+logic before it, because the slow-corner read access (5.3 ns) leaves about
+1.1 ns of a 7.272 ns cycle on a common clock. The BIST ports are tied off,
+``A_DLY`` is tied to 1, and in ``shift`` the memory enables are held low by
+``test_mode``. Each macro stands behind a wrapper (``sram_256x48``,
+``sram_256x64``, ``sram_256x32``).
+
+Where two requests meet on one memory:
+
+- Capture and replay never share a buffer: a buffer is filling or full, never
+  both.
+- ACS writes and traceback never share a cycle: the ACS units stop for the
+  whole traceback.
+- Deinterleaver writes and read-out never share a cycle: writes wait in the
+  symbol FIFO while a block is read out.
+
+Units
+-----
+
+============================== ==========================================================
+unit                           function
+============================== ==========================================================
+``rx_frontend``                pin registers, sample count
+``agc``                        gain loop
+``capture``                    buffer fill, eight samples to a word, buffer ownership
+``replay``                     word reads, sample selection, wrap mark
+``search_nco``                 phase for the pass's bin, derotation
+``code_gen``                   Gold code template for the code line
+``code_line``                  one template register for each lane
+``corr_lane``                  despread, coherent accumulation, magnitude, metric
+``bank_tree``                  sample broadcast and dump reduction
+``peak_detect``                threshold, top-four list, pass time
+``search_ctrl``                pass list, rounds, buffer hand-back, bank clock enable
+``tracker``                    carrier and code NCOs, E/P/L despreading, loops, soft symbols
+``frame_sync``                 sync word, polarity, block position
+``deinterleaver``              symbol FIFO, block write and read-out
+``viterbi``                    branch metrics, 64 ACS, survivor banks, traceback, reorder
+``byte_out``                   byte packing, output FIFO, valid/ready
+``ring_station``               ring shift register, configuration and status, handshakes
+============================== ==========================================================
+
+Wrappers hide every cell or macro: ``sram_256x48``, ``sram_256x64``,
+``sram_256x32``, ``clock_gate`` (sg13g2_slgcp_1, test enable from
+``scan_en``), ``sync_2ff`` and ``reset_sync`` (asynchronous assertion,
+two-stage release, bypassed by ``test_mode``).
+
+Sizing
+------
+
+The requirement is about 31,000 placed cells. ``LANES`` is set from the first
+synthesis and placement to the value in 24 to 40 that comes nearest. The
+choice and the counts behind it are recorded in the runs table.
+
+Floorplan
+---------
+
+The outline is about 5:1, long axis east-west, between the radio to the south
+and the MCU subsystem to the north. The outline is fixed at RTL freeze from the
+measured cell area at a starting utilization of 52%.
+
+- South edge: the four capture macros in a row against the core edge, pins
+  facing north, in the order A0 A1, a 60 um gap for ``clk`` and ``rst_n``, B0
+  B1, centred, 20 um between neighbours with a hard placement blockage in each
+  gap. The ``rx_`` and ``agc_`` pins lie west of the row, with ``rx_frontend``
+  and ``agc`` in the south-west corner.
+- North edge: ``ileave``, ``surv0`` and ``surv1`` in a row against the core
+  edge, pins facing south, ending about 200 um short of the east end, where the
+  ``byte_`` and ``ring_`` pins lie.
+- Middle band: the lanes in index order along the long axis, over the band's
+  full height except in the east, where ``deinterleaver``, ``viterbi`` and
+  ``byte_out`` sit under the survivor and interleaver pins. ``replay``,
+  ``search_nco``, ``code_gen``, ``peak_detect`` and ``search_ctrl`` sit at the
+  centre, north of the capture pins. ``tracker`` and ``frame_sync`` sit in the
+  strip west of the north macro row. ``ring_station`` sits at the north-east
+  corner and the scan pins on the east edge. The lane region stays below 60%
+  density before the clock tree.
+- No signal crosses a macro, and macro pins face the logic that uses them.
+
+Power and clock
+---------------
+
+Metal1 rails follow the rows. Metal5 straps run east-west and cross the SRAMs'
+Metal4 supply pins. TopMetal1 straps run north-south over the whole core and
+are the block's supply pins, fed by the chip's TopMetal2. The static drop
+limit is 3% per rail. Filler cells only, no decap.
+
+The clock enters at the south centre. A trunk runs north to the middle of the
+core and a spine east and west along the lanes. Leaves hold at most 8 sinks
+(the kit's fanout limit). The bank's clock gate sits at the root of its
+branch. The SRAM clock pins have their own short branches and are clocked 0.8
+to 1.2 ns at slow before the registers' mean, which gives the read path that
+time and covers most of the SRAM inputs' hold.
+
+Scan
+----
+
+Full scan with eight chains in the ``clk`` domain and one in the ``ring_clk``
+domain, stitched by location. No chain mixes clocks and no chain ends on a
+synchronizer's first stage. In ``shift`` the clock gates are open and the
+reset synchronizers are bypassed. ``scan_out`` is driven low until scan
+insertion.
+
+Timing budget at slow, 1.08 V, 125 C
+-------------------------------------
+
+============================ ===========================================================
+path                         budget
+============================ ===========================================================
+register to register         7.272 ns less 0.22 ns uncertainty, 5% derate and the 0.18 ns
+                             scan mux: about 5.9 ns of logic and wire
+SRAM read to register        5.3 ns access, 5% derate, 0.22 ns uncertainty: about 1.1 ns
+                             of wire and setup, plus 0.8 to 1.2 ns of early SRAM clock
+register to SRAM input       setup below zero; hold up to 1.08 ns at slow, covered by the
+                             early clock and padding at the pin edge
+``rx_`` and ``agc_``         registered at the pin: 4.1 ns after the 2.9 ns budget and
+                             uncertainty
+``byte_ready``               3.75 ns after the budget, one gate deep behind a skid buffer
+ring to core, core to ring   set_max_delay of one ``clk`` period with
+                             -ignore_clock_latency and a false hold path
+============================ ===========================================================
