@@ -324,7 +324,7 @@ loops update once, in this order:
 1. Magnitudes: mE and mL as in the search (max plus half the min).
 2. Code loop: code += ((mE - mL) * 4,096) >>> ``dll_shift``.
 3. Costas discriminator: e = Pq if Pi >= 0, else -Pq.
-4. Carrier phase += (e * 256) >>> ``pll_shift_p``; carrier increment += e >>>
+4. Carrier phase += (e * 4,096) >>> ``pll_shift_p``; carrier increment += e >>>
    ``pll_shift_i``.
 5. Lock count: +1 (at most 15) when |Pi| >= 2 |Pq|, else -1 (at least 0).
 6. Soft symbol: Pi >>> ``soft_shift``, saturated to -7 to 7.

@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who were given only the requirements and the plan. Each worked concrete
+cases through it and reported only faults that could be shown with a failing
+case. The table keeps the result. Bench runs are named by their plusargs
+(``+test=NAME``) and described in the testbench notes. Runs records are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Traceback overlapped the next bank's writes, so the windows ending at
+       steps 255, 511 and 767 were decoded with almost no traceback depth
+       (about 100 of 1,016 bits per block below 35 steps).
+     - serious
+     - The ACS units stop when a bank fills. Traceback runs 512 steps through
+       both banks from the best state and emits the older 256 bits. The last
+       segment is traced from state 0 (specification, Traceback).
+     - bench ``lowsnr``: decode at a bit-error-rich SNR, bytes bit-exact
+       against the reference model
+   * - 2
+     - The Costas loop locks at 0 or 180 degrees and the peak gives no
+       carrier phase, so half the locks invert every soft symbol, and the
+       first block started wherever lock happened.
+     - serious
+     - ``frame_sync`` finds the sync word after the preamble, takes the
+       polarity from its sign and the block start from its end.
+     - bench ``workload`` and ``phase180``: carrier phases 180 degrees apart
+       decode the same bytes
+   * - 3
+     - The replay wrap from sample 2,047 to 0 steps the carrier phase of a
+       signal off its bin (178.6 degrees at 10.25 kHz) and cancels the coherent
+       segment that holds the wrap.
+     - serious
+     - The replay marks the wrapped sample and every lane closes its coherent
+       segment there.
+     - bench ``offbin``: signal a third of a bin off, wrap mid-segment, top
+       list against the model
+   * - 4
+     - The pass figure counted only to the accumulator. With the drain a pass
+       took at least 2,090 cycles against 2,088, and dumps reached
+       ``peak_detect`` after the next pass had started with a new bin and
+       threshold.
+     - serious
+     - A pass is counted from its first read to its last dump in the top-four
+       list (2,048 + LANES + 7 edges). Passes run back to back and every dump
+       carries its pass's bin, group and threshold.
+     - bench ``workload`` (FIGURE pass_cycles, exact) and ``threshold``
+       (threshold change between back-to-back passes)
+   * - 5
+     - The unit estimates summed to 32,000 cells before tree and repair, so 32
+       lanes would place about 37,000 cells and the outline was too small.
+     - serious
+     - Units, overhead and placed cells are listed apart. LANES is set from
+       the first synthesis and placement, and the outline is fixed at RTL
+       freeze.
+     - first synthesis and placement run in ``runs/``: cell count, LANES
+       choice, outline
+   * - 6
+     - The southern half of the middle band had to hold 20,800 cells of lanes
+       and search core, 65% before the tree and near 78% after.
+     - serious
+     - The lanes take the band's full height outside the decode area.
+       ``tracker`` and ``frame_sync`` sit west of the north macro row. The lane
+       region stays below 60% before the tree.
+     - placement run in ``runs/``: density map and lane region utilization
+   * - 7
+     - Every SRAM data and address input failed hold on paper: ``A_DIN``
+       needs 1.08 ns at slow and 0.42 ns at fast against about 0.32 ns of
+       clock-to-output, for about 440 pins.
+     - serious
+     - SRAM clock pins on their own branches, 0.8 to 1.2 ns early at slow.
+       Remaining hold is padded at the pin edges (about 440 delay cells
+       budgeted).
+     - clock tree run in ``runs/``: SRAM clock arrival against the register
+       mean, hold at slow and fast on SRAM pins
+   * - 8
+     - A sender reset alone restarts, loads new data and raises req while the
+       receiver's old ack still reads high, and takes that stale ack as the
+       acknowledgement.
+     - serious
+     - After its own reset a sender waits for its synchronized ack to read
+       low. A receiver acts only on a req rise while its own ack is low.
+     - bench ``ring_reset`` and ``core_reset``: short resets of each domain
+       alone mid-transfer, and a transfer in the first cycle after each reset
+   * - 9
+     - A configuration sent while the core is in reset is lost or torn, and a
+       core reset alone after a delivered configuration leaves the core on
+       reset values with nothing to resend.
+     - serious
+     - The core's reset state is a ring status bit. Req stays low during core
+       reset and the ring resends the configuration when the core leaves
+       reset. An update during an open transfer is held pending, the last one
+       wins.
+     - bench ``config_in_reset``: two updates during a core reset, and a core
+       reset alone after an update
+   * - 10
+     - With ``byte_ready`` held low, dropped symbols shifted every later
+       interleaver block, so all later bytes were wrong until the next
+       acquisition.
+     - serious
+     - A symbol dropped for a full FIFO is written as an erasure at its place
+       in the block and counted. Block position restarts at each frame.
+     - bench ``backpressure``: long back-pressure mid-frame, then the next
+       frame decodes and the drop count matches
+   * - 11
+     - Eight-bit modular path metrics fail: two competing sums can differ by
+       6 x 30 + 30 = 210, above the 128 that an 8-bit modular compare holds.
+     - serious
+     - Path metrics are 9 bits, with the bound stated.
+     - bench ``zeros``: a long run of strong zero symbols, bit-exact
+   * - 12
+     - A 1,024-step terminated block carries 1,018 data bits, not a whole
+       number of bytes.
+     - minor
+     - 1,016 data bits, 2 zero pad bits and 6 tail bits, bit order in the
+       specification.
+     - every decoding bench run: end-to-end byte check
+   * - 13
+     - ``cells = 62000`` lets a synthesized netlist of up to 93,000 cells pass
+       the size check, three times the requirement.
+     - serious (as reported)
+     - Not changed. The requirement's cell count is an estimate, and synthesis
+       settings alone move the count by up to 1.8 times on this kit, so the
+       locked figure is a ceiling against a runaway netlist. The estimate is
+       held by the LANES sizing rule and recorded at every synthesis.
+     - first synthesis run in ``runs/``: cell count against 31,000
+
+Lesser remarks were taken into the specification:
+
+- When LANES does not divide 2,048 the last group repeats phases, and the
+  top-four list keeps each (bin, phase) once.
+- The handed-over code phase includes the code Doppler of the bin over the
+  elapsed time, and the code NCO is aided by the carrier frequency.
+- The coherent accumulators are 19 bits wide.
+- A ``ring_shift`` in the first two ring cycles after ``ring_rst_n`` rises is
+  not accepted.
+- ``byte_valid`` falls asynchronously when ``rst_n`` is asserted.
+- The SRAMs' fast view is fast_1p32V_m55C, and the 256x32 views are taken from
+  the kit's SRAM folder.
