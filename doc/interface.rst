@@ -54,7 +54,8 @@ transferred in every cycle in which ``byte_valid`` and ``byte_ready`` are both
 1 at the clock edge. While ``byte_valid`` is 1 and no transfer happens,
 ``byte_data`` and ``byte_valid`` hold. ``byte_ready`` may change in any cycle
 and may be low for any time. Bytes leave in the order of the block, and blocks
-in the order of the frame. Every block gives exactly 127 bytes.
+in the order of the frame. Every block gives exactly 127 bytes, except a block
+whose every symbol was dropped for a full FIFO, which gives none.
 
 ``byte_valid`` is low while ``rst_n`` is low and falls asynchronously when it
 is asserted. ``byte_ready`` is ignored during reset.

@@ -281,7 +281,8 @@ Start
 ~~~~~
 
 The tracker starts at the first accepted sample whose absolute count Ns is a
-multiple of 4,096 and at least 256 samples after the acquisition. Its carrier
+multiple of 4,096 and at least 256 above the count of the first sample
+accepted after the handover. Its carrier
 increment starts at inc(b), its carrier phase at 0, and its code phase at
 
     code = (((Ns - N0 - p) mod 2048) << 21) + (Ns - N0) * aid(inc(b))   (32 bits)
@@ -316,7 +317,9 @@ Symbols
 A sample whose prompt chip index h >> 1 is a multiple of min(SF, 1,024), and
 whose predecessor's prompt chip index was not, starts a symbol. For SF above
 1,024 only every (SF / 1,024)-th such start counts, counted from the first
-period start after the tracker is locked. SF = 2^``sf_log2`` (4 to 13, reset
+period start after the tracker starts, so the transmitter's symbol boundaries
+are found only when that count matches them (a known limitation of spreading
+factors above 1,024). SF = 2^``sf_log2`` (4 to 13, reset
 value 4). At a symbol start the accumulators of the ending symbol (Ei, Eq, Pi,
 Pq, Li, Lq) are closed, the new sample goes into cleared accumulators, and the
 loops update once, in this order:
@@ -329,7 +332,11 @@ loops update once, in this order:
 5. Lock count: +1 (at most 15) when |Pi| >= 2 |Pq|, else -1 (at least 0).
 6. Soft symbol: Pi >>> ``soft_shift``, saturated to -7 to 7.
 
-The first symbol start after the tracker starts closes no symbol. The lock
+The first tracked sample never starts a symbol, since it has no predecessor.
+The first symbol start after the tracker starts closes no symbol. At a symbol
+start the sample itself is processed and advanced with the phases, increment
+and aid from before the update, and the loop corrections are added after that
+advance, so they act from the next sample on. The lock
 count starts at 8. The tracker is locked once the count reaches 15 and stays
 locked until it falls to 0. When the count falls to 0 the tracker stops, and
 the search starts again with capture. Ring fields used by the tracker are
