@@ -41,7 +41,7 @@ module track_loop_filter (
   assign soft_scaled = prompt_i >>> soft_shift;
 
   // carrier loop
-  assign phase_correction     = 24'($signed({costas_error, 8'd0}) >>> pll_shift_p);
+  assign phase_correction     = 24'($signed({costas_error, 12'd0}) >>> pll_shift_p);
   assign increment_correction = 24'(costas_error >>> pll_shift_i);
   assign in_lock              = {1'b0, prompt_i_size} >= {prompt_q_size, 1'b0};
 
