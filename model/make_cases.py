@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import random
+import sys
+import time
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+from coding import BLOCK_BYTES, BLOCK_SYMBOLS, encode_block, interleave
+from configuration import CONFIG_BITS, configuration, pack, spreading_log2, unpack
+from receiver import group_total, pass_list, receive, round_cycles, tracker_start
+from spreading import WINDOW, gold_chips
+from transmitter import CARRIER, SAMPLE_RATE, channel, chip_position, frame_symbols, preamble
+
+STROBE = 8
+BIN_STEP = 32768
+BIN_SPACING = BIN_STEP / (1 << 24) * SAMPLE_RATE
+UNPREDICTED = 0xFFFFFFFF
+LOCK_SYMBOLS = 8
+FRAME_GAP = 0
+TAIL_SYMBOLS = 1
+SEARCH_TAIL = 256
+
+LOOP_GAINS = dict(dll_shift=3, pll_shift_p=0, pll_shift_i=0, soft_shift=7, sync_threshold=96)
+
+
+@dataclass
+class Case:
+    name: str
+    track: bool
+    sf_log2: int
+    seg_log2: int
+    bin: int
+    offset: float
+    phase: int
+    amplitude: float
+    sigma: float
+    carrier_seed: int
+    threshold: int
+    carrier_added: float = 0.0
+    bins: tuple = (0, 1)
+    groups: tuple = (-1, 4)
+    taps: tuple = (2, 6)
+    payload: str = "random"
+    frame_sizes: tuple = (1,)
+    payload_seed: int = 1
+    noise_seed: int = 1
+    polarity: int = 0
+    clean: bool = True
+    soft_shift: int = LOOP_GAINS["soft_shift"]
+
+
+CASES = [
+    Case("workload", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=10, sigma=6,
+         carrier_seed=41, threshold=16000, payload_seed=11, noise_seed=21, polarity=1),
+    Case("phase180", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=10, sigma=6,
+         carrier_seed=41, carrier_added=math.pi, threshold=16000, payload_seed=11, noise_seed=21,
+         polarity=-1),
+    Case("lowsnr", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=3.5, sigma=8.5,
+         carrier_seed=43, threshold=14000, payload_seed=11, noise_seed=23, clean=False, soft_shift=5),
+    Case("zeros", True, sf_log2=4, seg_log2=5, bin=-3, offset=-0.04, phase=1500, amplitude=16, sigma=4,
+         carrier_seed=45, threshold=30000, taps=(3, 7), payload="zeros", noise_seed=25),
+    Case("backpressure", True, sf_log2=4, seg_log2=5, bin=-7, offset=0.03, phase=300, amplitude=10,
+         sigma=8, carrier_seed=47, threshold=18000, frame_sizes=(2, 1), payload_seed=13, noise_seed=27),
+    Case("offbin", False, sf_log2=8, seg_log2=9, bin=-2, offset=1 / 3, phase=1280, amplitude=6, sigma=8,
+         carrier_seed=49, threshold=10000, bins=(-1, 3), groups=(-1, 2), payload_seed=15, noise_seed=29),
+    Case("threshold", False, sf_log2=10, seg_log2=9, bin=0, offset=0.0, phase=44, amplitude=4, sigma=8,
+         carrier_seed=51, threshold=6000, bins=(-1, 2), groups=(-2, 4), payload_seed=17, noise_seed=31),
+]
+
+
+def case_configuration(case, lanes):
+    group = case.phase // lanes
+    gains = dict(LOOP_GAINS, soft_shift=case.soft_shift) if case.track else {}
+    return configuration(search_en=1, track_en=int(case.track), bin_first=case.bin + case.bins[0],
+                         bin_count=case.bins[1] - 1, group_first=(group + case.groups[0]) % group_total(lanes),
+                         group_count=case.groups[1] - 1, bin_step=BIN_STEP, seg_log2=case.seg_log2,
+                         threshold=case.threshold, code_tap_a=case.taps[0], code_tap_b=case.taps[1],
+                         sf_log2=case.sf_log2, frame_blocks=max(case.frame_sizes) - 1, **gains)
+
+
+def payloads(case):
+    count = sum(case.frame_sizes)
+    if case.payload == "zeros":
+        return [bytes(BLOCK_BYTES)] * count
+    generator = random.Random(case.payload_seed)
+    return [bytes(generator.randrange(256) for _ in range(BLOCK_BYTES)) for _ in range(count)]
+
+
+def carrier_phase(case):
+    return random.Random(case.carrier_seed).uniform(0.0, 2 * math.pi) + case.carrier_added
+
+
+def sample_at_symbol(case, symbol):
+    # first sample whose half chip index reaches the start of this symbol
+    frequency = (case.bin + case.offset) * BIN_SPACING
+    half_chips = 2 * symbol * (1 << case.sf_log2)
+    return math.ceil(half_chips / (1.0 + frequency / CARRIER) + case.phase - 0.5)
+
+
+def transmission(case, lanes, blocks):
+    values = case_configuration(case, lanes)
+    spreading_factor = 1 << spreading_log2(values)
+    frequency = (case.bin + case.offset) * BIN_SPACING
+    passes = len(pass_list(values, lanes))
+    begin = int(chip_position(1, case.phase, frequency)[0] // spreading_factor) - 1
+    sync_ends = []
+
+    if case.track:
+        start = tracker_start(0, lanes, passes, STROBE)
+        start_symbol = int(chip_position(start + 1, case.phase, frequency)[-1] // spreading_factor)
+        symbols = []
+        first_block = 0
+        for frame, size in enumerate(case.frame_sizes):
+            lead = start_symbol + LOCK_SYMBOLS - begin if frame == 0 else FRAME_GAP
+            symbols += frame_symbols(blocks[first_block:first_block + size], lead)
+            sync_ends.append(begin + len(symbols) - size * BLOCK_SYMBOLS)
+            first_block += size
+        symbols += preamble(TAIL_SYMBOLS)
+        count = sample_at_symbol(case, begin + len(symbols)) - 1
+    else:
+        start = 0
+        count = WINDOW + math.ceil(round_cycles(lanes, passes) / STROBE) + SEARCH_TAIL
+        generator = random.Random(case.payload_seed)
+        symbols = [1 - 2 * generator.randrange(2) for _ in range(count // (2 * spreading_factor) + 2)]
+
+    chips = gold_chips(*case.taps)
+    samples = channel(symbols, begin, count, chips, spreading_factor, case.phase, case.amplitude,
+                      frequency, carrier_phase(case), case.sigma, case.noise_seed)
+    return samples, sync_ends
+
+
+def write_case(folder, values, samples, expected, top, info):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "config.hex").write_text(f"{pack(values):033x}\n")
+    lines = [f"{((i & 63) << 6) | (q & 63):03x}" for i, q in zip(*samples)]
+    (folder / "samples.hex").write_text("\n".join(lines) + "\n")
+    (folder / "bytes.hex").write_text("".join(f"{byte:02x}\n" for byte in expected))
+    records = [peak.record() for peak in top] + [0] * (4 - len(top))
+    (folder / "top.hex").write_text("".join(f"{record:010x}\n" for record in records))
+    (folder / "info.hex").write_text("".join(f"{value:08x}\n" for value in info))
+
+
+def read_case(folder):
+    word = int((folder / "config.hex").read_text().split()[0], 16)
+    assert word >> CONFIG_BITS == 0
+    values = unpack(word)
+    raw = np.array([int(line, 16) for line in (folder / "samples.hex").read_text().split()])
+    i = ((raw >> 6) & 63) - ((raw >> 6) & 32) * 2
+    q = (raw & 63) - (raw & 32) * 2
+    expected = bytes(int(line, 16) for line in (folder / "bytes.hex").read_text().split())
+    return values, (i, q), expected
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, text):
+    if not condition:
+        raise CaseError(text)
+
+
+def check(case, lanes, values, samples, blocks, sync_ends, expected):
+    reception = receive(samples[0], samples[1], values, lanes, STROBE)
+    top = reception.top
+    require(top and top[0].bin == case.bin & 63 and top[0].phase == case.phase,
+            f"top0 is {top[0] if top else None}, the signal is at bin {case.bin} phase {case.phase}")
+    summary = {"top": [(peak.metric, peak.bin, peak.phase) for peak in top]}
+
+    if case.name == "threshold":
+        signal = [(bin_index, group) for bin_index, group, metrics in reception.passes
+                  if any(phase == case.phase for phase, _ in metrics) and bin_index == case.bin & 63]
+        require(len(signal) == 1, "the signal must be tested by exactly one pass")
+        require(all(peak.bin == case.bin & 63 and abs(peak.phase - case.phase) <= 1 for peak in top),
+                "a detection away from the signal")
+    if not case.track:
+        return reception, summary
+
+    spreading_factor = 1 << case.sf_log2
+    first_chip = ((reception.start - case.phase) % WINDOW) >> 1
+    require(first_chip % spreading_factor != 0, "the first tracked sample lies on a symbol start")
+    require(not reception.lost_lock, "the tracker lost lock")
+    require(len(reception.frames) == len(case.frame_sizes), f"{len(reception.frames)} frames opened")
+
+    transmitted = [1 - 2 * bit for payload in blocks for bit in interleave(encode_block(payload))]
+    received = [soft for frame in reception.frames for block in frame.blocks for soft in block]
+    require(len(received) == len(transmitted), "a frame is incomplete")
+    for frame, sync_end in zip(reception.frames, sync_ends):
+        opened = reception.symbols[frame.open_symbol].sample
+        boundary = sample_at_symbol(case, sync_end)
+        require(abs(opened - boundary) <= 1, f"frame opened at sample {opened}, the sync word ends at {boundary}")
+        if case.polarity:
+            require(frame.polarity == case.polarity, f"polarity {frame.polarity}")
+
+    errors = sum(1 for soft, symbol in zip(received, transmitted) if soft * symbol <= 0)
+    sent = b"".join(blocks)
+    wrong_bits = sum(bin(a ^ b).count("1") for a, b in zip(reception.decoded, sent))
+    locked_at = next(index for index, symbol in enumerate(reception.symbols) if symbol.locked)
+    summary.update(start=reception.start, locked_after=locked_at, raw_errors=errors,
+                   wrong_bits=wrong_bits, polarity=[frame.polarity for frame in reception.frames])
+    if case.clean:
+        require(reception.decoded == sent, f"{wrong_bits} decoded bits differ from the payload")
+    else:
+        require(errors >= len(transmitted) // 50, f"only {errors} raw symbol errors")
+        require(wrong_bits * 10 < errors, f"{wrong_bits} decoded bits wrong for {errors} raw errors")
+    require(reception.decoded == expected, "the receiver output differs from bytes.hex")
+    return reception, summary
+
+
+def readme(lanes, rows):
+    lines = [
+        "Test cases",
+        "==========",
+        "",
+        "Every folder here is written by ``model/make_cases.py``, which also writes this file. The",
+        "generator builds each case with fixed seeds, runs the model receiver on the files it",
+        "wrote, and stops with an error if the result is not as the case requires. The cases were",
+        f"generated for LANES = {lanes} and must be regenerated when LANES changes::",
+        "",
+        f"    python3 model/make_cases.py --lanes {lanes} --out tests/cases",
+        "",
+        "Signals use the Gold code of the taps given, 2 samples a chip, a chip boundary half a",
+        "sample before the sample given as code phase, code Doppler from the carrier offset at",
+        "2.4 GHz, Gaussian noise, and 6-bit rounding with saturation. The strobe interval is",
+        f"{STROBE} cycles.",
+        "",
+        "A frame is a preamble of alternating symbols starting with +1, the sync word and its",
+        f"blocks. In the tracking cases the sync word starts {LOCK_SYMBOLS} symbols after the tracker",
+        "start, and one preamble symbol closes the transmission so that the last block symbol",
+        "is closed. The second frame of ``backpressure`` follows the first without a preamble,",
+        "because the tracker is locked by then. It carries one block while ``frame_blocks`` is 1,",
+        "so it is still open when the samples end.",
+        "",
+        "The carrier phase at sample 0 is drawn for each case from a seeded generator, and",
+        "``phase180`` adds 180 degrees to the phase of ``workload``. Tracking cases use",
+        ", ".join(f"``{name}`` = {value}" for name, value in LOOP_GAINS.items()) + ",",
+        "except that ``lowsnr`` uses ``soft_shift`` = 5 for its weaker signal.",
+        "",
+        "The tracker start count in ``info.hex`` takes a pass as 2048 + LANES + 7 edges",
+        "(``pass_cycles``) and a round of n passes as (n - 1)(2047 + LANES) + ``pass_cycles``",
+        "edges from the strobe of sample 2047. The generator refuses a case whose start count",
+        "would change with a latency of up to 64 samples.",
+        "",
+        "Cases",
+        "-----",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - signal",
+        "     - search",
+        "     - model result",
+    ]
+    for row in rows:
+        lines += [f"   * - ``{row[0]}``"] + [f"     - {cell}" for cell in row[1:]]
+    lines += [
+        "",
+        "Files",
+        "-----",
+        "",
+        "================ ================================================================",
+        "file             contents, one hexadecimal value a line",
+        "================ ================================================================",
+        "``config.hex``   configuration, ring bits 129:0, 33 digits",
+        "``samples.hex``  sample N on line N, {i[5:0], q[5:0]}",
+        "``bytes.hex``    expected decoded bytes, empty for search-only cases",
+        "``top.hex``      top0 to top3 after the first round, peak_t packing, 0 when not valid",
+        "``info.hex``     LANES, strobe interval, samples, bytes, drop_count, frame_count,",
+        "                 tracker start count, passes a round",
+        "================ ================================================================",
+        "",
+        "``FFFFFFFF`` in ``info.hex`` marks a value the model does not predict. The drop count of",
+        "``backpressure`` depends on how long the testbench holds ``byte_ready`` low.",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def describe(case, values, lanes, summary):
+    frequency = (case.bin + case.offset) * BIN_SPACING
+    signal = (f"SF {1 << case.sf_log2}, phase {case.phase}, {frequency / 1000:.3f} kHz "
+              f"(bin {case.bin} {case.offset:+.3f}), carrier phase {carrier_phase(case):.2f} rad, "
+              f"amplitude {case.amplitude}, noise {case.sigma}, taps {case.taps[0]} {case.taps[1]}")
+    passes = pass_list(values, lanes)
+    groups = sorted({group for _, group in passes}, key=[group for _, group in passes].index)
+    bins = sorted({bin_index for bin_index, _ in passes}, key=[b for b, _ in passes].index)
+    search = (f"{len(passes)} passes, bins {' '.join(str(b - 64 if b > 31 else b) for b in bins)}, "
+              f"groups {' '.join(map(str, groups))}, segment {1 << values['seg_log2']}, "
+              f"threshold {values['threshold']}")
+    detections = len(summary["top"])
+    result = (f"{summary['samples']} samples, top0 metric {summary['top'][0][0]}, "
+              f"{detections} detection{'s' if detections > 1 else ''}")
+    if case.track:
+        result += (f", tracker from sample {summary['start']}, {summary['raw_errors']} raw symbol errors, "
+                   f"{summary['wrong_bits']} decoded bits wrong, polarity "
+                   + " ".join(f"{p:+d}" for p in summary["polarity"]))
+    return [case.name, signal, search, result]
+
+
+def build(case, lanes, out):
+    values = case_configuration(case, lanes)
+    blocks = payloads(case) if case.track else []
+    samples, sync_ends = transmission(case, lanes, blocks)
+    require(len(samples[0]) <= 1 << 19, "too many samples for the testbench")
+
+    # a first run gives the expected output, which is written and then read back and checked
+    reception = receive(samples[0], samples[1], values, lanes, STROBE)
+    expected = reception.decoded
+    passes = len(pass_list(values, lanes))
+    frames = len(case.frame_sizes) if case.track else 0
+    drops = UNPREDICTED if case.name == "backpressure" else 0
+    start = reception.start if reception.start is not None else UNPREDICTED
+    info = [lanes, STROBE, len(samples[0]), len(expected), drops, frames, start, passes]
+    folder = out / case.name
+    write_case(folder, values, samples, expected, reception.top, info)
+
+    read_values, read_samples, read_expected = read_case(folder)
+    require(read_values == values, "config.hex does not read back")
+    _, summary = check(case, lanes, read_values, read_samples, blocks, sync_ends, read_expected)
+    summary["samples"] = len(samples[0])
+    return values, summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--case", action="append")
+    arguments = parser.parse_args()
+    if not 24 <= arguments.lanes <= 40:
+        parser.error("LANES must lie in 24 to 40")
+
+    rows = []
+    failed = False
+    for case in CASES:
+        if arguments.case and case.name not in arguments.case:
+            continue
+        began = time.time()
+        try:
+            values, summary = build(case, arguments.lanes, arguments.out)
+        except CaseError as error:
+            print(f"{case.name}: FAIL {error}")
+            failed = True
+            continue
+        rows.append(describe(case, values, arguments.lanes, summary))
+        print(f"{case.name}: {summary['samples']} samples, {time.time() - began:.1f} s, {summary}")
+
+    if failed:
+        return 1
+    if not arguments.case:
+        (arguments.out / "README.rst").write_text(readme(arguments.lanes, rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

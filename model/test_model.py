@@ -1,0 +1,165 @@
+import math
+import random
+
+import numpy as np
+import pytest
+
+from coding import (BLOCK_BYTES, deinterleave, encode_block, interleave, viterbi_block)
+from configuration import configuration
+from make_cases import BIN_SPACING, LOCK_SYMBOLS, LOOP_GAINS
+from receiver import Peak, frame_sync, judge, lane_metrics, pass_cycles, round_cycles, search_round, track
+from spreading import (WINDOW, bin_increment, derotate, gold_chips, magnitude, template)
+from transmitter import channel, chip_position, frame_symbols
+
+
+def octal_head(chips):
+    return int("".join(str(int(chip)) for chip in chips[:10]), 2)
+
+
+def test_gold_code_balance_and_gps_heads():
+    # IS-GPS-200 lists the first ten chips of PRN 1 (taps 2 and 6) and PRN 2 (taps 3 and 7) in octal
+    for taps, head in (((2, 6), 0o1440), ((3, 7), 0o1620)):
+        chips = gold_chips(*taps)
+        assert len(chips) == 1024
+        assert chips[1023] == 0
+        assert int(chips[:1023].sum()) == 512
+        assert octal_head(chips) == head
+
+
+def test_gold_code_correlations_three_valued():
+    first = 1 - 2 * gold_chips(2, 6)[:1023]
+    second = 1 - 2 * gold_chips(3, 7)[:1023]
+    cross = {int(np.dot(first, np.roll(second, shift))) for shift in range(1023)}
+    side = {int(np.dot(first, np.roll(first, shift))) for shift in range(1, 1023)}
+    assert cross <= {-65, -1, 63}
+    assert side <= {-65, -1, 63}
+
+
+def test_encoder_impulse_response():
+    # the (171, 133) code has free distance 10
+    coded = encode_block(bytes([0x80]) + bytes(BLOCK_BYTES - 1))
+    assert coded[:14] == [1, 1, 1, 0, 1, 1, 1, 1, 0, 0, 0, 1, 1, 1]
+    assert sum(coded) == 10
+
+
+def test_encoder_decoder_round_trip():
+    generator = random.Random(5)
+    payload = bytes(generator.randrange(256) for _ in range(BLOCK_BYTES))
+    soft = [7 - 14 * bit for bit in encode_block(payload)]
+    assert viterbi_block(soft) == payload
+
+    # one flipped symbol in twenty is still corrected
+    for index in range(0, len(soft), 20):
+        soft[index] = -soft[index] // 2
+    assert viterbi_block(soft) == payload
+
+
+def test_interleaver_inverse():
+    coded = list(range(2048))
+    received = interleave(coded)
+    assert received[1] == 32 and received[64] == 1
+    assert deinterleave(received) == coded
+    assert sorted(received) == coded
+
+
+def test_search_finds_planted_signal():
+    lanes = 32
+    phase = 1000
+    chips = gold_chips(2, 6)
+    spreading_factor = 1024
+    frequency = (3 + 0.1) * 3906.25
+    symbols = [1] * 4
+    i, q = channel(symbols, -2, WINDOW, chips, spreading_factor, phase, 4, frequency, 0.7, 8, 3)
+    values = configuration(search_en=1, bin_first=2, bin_count=2, group_first=phase // lanes - 1,
+                           group_count=2, seg_log2=9, threshold=5000)
+    top, passes = search_round(i, q, values, lanes)
+    assert len(passes) == 9
+    assert (top[0].bin, top[0].phase) == (3, phase)
+
+
+def test_top_list_rules():
+    top = []
+    judge(top, Peak(100, 1, 10), 100)
+    assert top == []
+    for peak in (Peak(200, 1, 10), Peak(300, 1, 11), Peak(200, 2, 10), Peak(999, 1, 10)):
+        judge(top, peak, 100)
+    assert [(peak.metric, peak.bin, peak.phase) for peak in top] == [(300, 1, 11), (200, 1, 10), (200, 2, 10)]
+
+
+def test_pass_timing():
+    # edges from the first read to the judgement of the last lane's dump, per the pass timing table
+    for lanes in (24, 32, 40):
+        last_sample = 2048 + lanes - 1 - 1
+        into_accumulator = last_sample + 5
+        judged = into_accumulator + 1 + 1 + 1 + 1
+        assert pass_cycles(lanes) == judged == 2048 + lanes + 7
+        assert round_cycles(lanes, 3) == 2 * (2047 + lanes) + judged
+
+
+def wrap_metric(derotated_i, derotated_q, code_template, phase, segment, close_at_wrap):
+    metric = 0
+    sum_i = 0
+    sum_q = 0
+    for j in range(WINDOW):
+        n = (phase + j) % WINDOW
+        opens = j % segment == 0 or (close_at_wrap and n == 0 and j > 0)
+        if opens and j > 0:
+            metric += magnitude(sum_i, sum_q)
+            sum_i = 0
+            sum_q = 0
+        sum_i += int(derotated_i[n]) * int(code_template[j])
+        sum_q += int(derotated_q[n]) * int(code_template[j])
+    return metric + magnitude(sum_i, sum_q)
+
+
+def test_wrap_closes_coherent_segment():
+    # a third of a bin off, the signal phase steps by 120 degrees where the replay wraps
+    lanes = 32
+    phase = 1280
+    bin_index = -2
+    segment = 512
+    assert (WINDOW - phase) % segment == segment // 2
+
+    chips = gold_chips(2, 6)
+    frequency = (bin_index + 1 / 3) * BIN_SPACING
+    i, q = channel([1] * 16, -8, WINDOW, chips, 256, phase, 6, frequency, 1.0, 2, 9)
+    theta = (np.arange(WINDOW) * bin_increment(bin_index & 63, 32768)) & ((1 << 24) - 1)
+    derotated_i, derotated_q = derotate(i, q, theta)
+    code_template = template(chips)
+
+    metrics = dict(lane_metrics(derotated_i, derotated_q, code_template, phase // lanes, lanes, segment))
+    closed = wrap_metric(derotated_i, derotated_q, code_template, phase, segment, True)
+    open_wrap = wrap_metric(derotated_i, derotated_q, code_template, phase, segment, False)
+    assert metrics[phase] == closed
+    assert closed - open_wrap > closed // 50
+
+
+def short_frame(carrier_phase, offset, seed):
+    # tracker starts at sample 0, so the signal phase there is the initial carrier error
+    bin_index = 5
+    phase = 777
+    spreading_factor = 16
+    generator = random.Random(seed)
+    payload = bytes(generator.randrange(256) for _ in range(BLOCK_BYTES))
+    symbols = frame_symbols([payload], LOCK_SYMBOLS) + [1]
+    frequency = (bin_index + offset) * BIN_SPACING
+    begin = int(chip_position(1, phase, frequency)[0] // spreading_factor)
+    count = (len(symbols) + 1) * 2 * spreading_factor
+    i, q = channel(symbols, begin, count, gold_chips(2, 6), spreading_factor, phase, 10, frequency,
+                   carrier_phase, 6, seed)
+    return i, q, Peak(0, bin_index, phase), payload
+
+
+@pytest.mark.parametrize("offset", [-0.5, 0.0, 0.5])
+def test_tracker_locks_at_every_carrier_phase(offset):
+    values = configuration(search_en=1, track_en=1, sf_log2=4, **LOOP_GAINS)
+    failures = []
+    for step in range(16):
+        carrier_phase = 2 * math.pi * step / 16
+        i, q, peak, payload = short_frame(carrier_phase, offset, 100 + step)
+        symbols, lost_lock = track(i, q, 0, 0, peak, values)
+        frames = frame_sync(symbols, values, lost_lock)
+        decoded = b"".join(viterbi_block(deinterleave(block)) for frame in frames for block in frame.blocks)
+        if lost_lock or len(frames) != 1 or decoded != payload:
+            failures.append((step * 22.5, lost_lock, len(frames)))
+    assert failures == []
