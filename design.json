@@ -79,9 +79,9 @@
       "+test=offbin",
       "+test=threshold",
       "+test=core_reset",
+      "+test=config_in_reset",
       "+test=frame_reset",
-      "+test=ring_reset",
-      "+test=handshake"
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

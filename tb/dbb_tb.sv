@@ -1,0 +1,1220 @@
+/* verilator lint_off ZERODLY */
+
+module dbb_tb;
+
+  import dbb_pkg::*;
+
+  localparam int RING_BITS = 336;
+  localparam int MAX_SAMPLES = 1 << 19;
+  localparam int MAX_BYTES = 4096;
+  localparam int BLOCK_BYTES = 127;
+  localparam int WINDOW = 256;
+  localparam real RING_PERIOD = 50.0;
+
+  typedef logic [RING_BITS-1:0] ring_word_t;
+
+  // delays are scaled so that the bench runs under any default timescale
+  localparam real UNIT = 1ns;
+
+  // clocks and pins
+  real period = 7.272;
+  string test_name = "";
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [5:0] rx_i = '0;
+  logic [5:0] rx_q = '0;
+  logic rx_valid = 1'b0;
+  logic byte_ready = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_capture = 1'b0;
+  logic ring_update = 1'b0;
+  logic [5:0] agc_gain;
+  logic [7:0] byte_data;
+  logic byte_valid;
+  logic ring_out;
+  logic [8:0] scan_out;
+
+  dbb dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .rx_i         (rx_i),
+    .rx_q         (rx_q),
+    .rx_valid     (rx_valid),
+    .agc_gain     (agc_gain),
+    .byte_data    (byte_data),
+    .byte_valid   (byte_valid),
+    .byte_ready   (byte_ready),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_in      (ring_in),
+    .ring_shift   (ring_shift),
+    .ring_capture (ring_capture),
+    .ring_update  (ring_update),
+    .ring_out     (ring_out),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 7.272;
+    end
+    forever #(period / 2.0 * UNIT) clk = ~clk;
+  end
+
+  // ring clock starts off the core grid
+  initial begin
+    #(11.0 * UNIT);
+    forever #(RING_PERIOD / 2.0 * UNIT) ring_clk = ~ring_clk;
+  end
+
+  function automatic real now();
+    return $realtime / UNIT;
+  endfunction
+
+  // failures
+  int errors = 0;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL %s at %.1f ns: %s", test_name, now(), text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("bench %s at %.1f ns: %s", test_name, now(), text);
+  endfunction
+
+  task automatic start_watchdog(real limit_ns);
+    fork
+      begin
+        #(limit_ns * UNIT);
+        fail($sformatf("watchdog expired after %.0f ns", limit_ns));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // case files
+  logic [131:0] config_file [0:0];
+  logic [31:0] info [0:7];
+  logic [39:0] top_file [0:3];
+  logic [11:0] samples [0:MAX_SAMPLES-1];
+  logic [7:0] case_bytes [0:MAX_BYTES-1];
+  logic [7:0] twin_bytes [0:MAX_BYTES-1];
+
+  string file_name_list [5] = '{"config.hex", "info.hex", "top.hex", "samples.hex", "bytes.hex"};
+
+  config_t case_config;
+  int lanes = 0;
+  int strobe = 8;
+  int sample_total = 0;
+  int byte_total = 0;
+  int passes = 1;
+  int pass_length = 0;
+
+  function automatic bit file_present(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string dir;
+    string file;
+    dir = {"tests/cases/", name, "/"};
+    foreach (info[k]) info[k] = '1;
+    foreach (top_file[k]) top_file[k] = '0;
+    foreach (file_name_list[k]) begin
+      file = {dir, file_name_list[k]};
+      if (!file_present(file)) begin
+        fail({"case file missing: ", file});
+        finish_run();
+      end
+    end
+    $readmemh({dir, "config.hex"}, config_file);
+    $readmemh({dir, "info.hex"}, info);
+    $readmemh({dir, "top.hex"}, top_file);
+    $readmemh({dir, "samples.hex"}, samples);
+    $readmemh({dir, "bytes.hex"}, case_bytes);
+    case_config = config_file[0][CONFIG_BITS-1:0];
+    lanes = int'(info[0]);
+    strobe = int'(info[1]);
+    sample_total = int'(info[2]);
+    byte_total = int'(info[3]);
+    passes = int'(info[7]);
+    pass_length = 2047 + lanes;
+    if (lanes < 24 || lanes > 40 || strobe < 8 || sample_total > MAX_SAMPLES || byte_total > MAX_BYTES) begin
+      fail($sformatf("case %s info out of range: lanes %0d strobe %0d samples %0d bytes %0d",
+                     name, lanes, strobe, sample_total, byte_total));
+      finish_run();
+    end
+    note($sformatf("case %s: lanes %0d, strobe %0d, %0d samples, %0d bytes, %0d passes a round",
+                   name, lanes, strobe, sample_total, byte_total, passes));
+  endtask
+
+  // byte port
+  logic [7:0] expect_bytes [0:MAX_BYTES-1];
+  bit expect_compare [0:MAX_BYTES-1];
+  realtime byte_time [0:MAX_BYTES-1];
+  int expect_total = 0;
+  int bytes_taken = 0;
+  int ready_mode = 0;
+  bit offer_held = 1'b0;
+  logic [7:0] offer_data = '0;
+  bit take_pending = 1'b0;
+  logic [7:0] take_data = '0;
+  realtime first_valid_time = -1.0;
+
+  function automatic void expect_case_bytes(int count);
+    expect_total = count;
+    for (int k = 0; k < count; k++) begin
+      expect_bytes[k] = case_bytes[k];
+      expect_compare[k] = 1'b1;
+    end
+  endfunction
+
+  function automatic void accept_byte(logic [7:0] data);
+    if (bytes_taken >= expect_total) begin
+      fail($sformatf("byte %02x taken where none is expected (%0d expected)", data, expect_total));
+    end else if (expect_compare[bytes_taken] && data !== expect_bytes[bytes_taken]) begin
+      fail($sformatf("byte %0d (block %0d, byte %0d of it) is %02x, expected %02x", bytes_taken,
+                     bytes_taken / BLOCK_BYTES, bytes_taken % BLOCK_BYTES, data, expect_bytes[bytes_taken]));
+    end
+    if (bytes_taken < MAX_BYTES) begin
+      byte_time[bytes_taken] = now();
+    end
+    bytes_taken++;
+  endfunction
+
+  // outputs are read mid-cycle, ready is set for the next rising edge
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (byte_valid !== 1'b0) begin
+        fail("byte_valid not low during core reset");
+      end
+      offer_held = 1'b0;
+      take_pending = 1'b0;
+    end else begin
+      if ($isunknown({byte_valid, byte_data})) begin
+        fail("byte port unknown");
+      end
+      if (offer_held && (byte_valid !== 1'b1 || byte_data !== offer_data)) begin
+        fail($sformatf("byte port moved while %02x was offered and not taken (valid %b data %02x)",
+                       offer_data, byte_valid, byte_data));
+      end
+      case (ready_mode)
+        0: byte_ready = ($urandom_range(3) != 0);
+        1: byte_ready = 1'b0;
+        default: byte_ready = 1'b1;
+      endcase
+      take_pending = byte_valid && byte_ready;
+      take_data = byte_data;
+      offer_held = byte_valid && !byte_ready;
+      offer_data = byte_data;
+      if (byte_valid && first_valid_time < 0.0) begin
+        first_valid_time = now();
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_pending && rst_n) begin
+      accept_byte(take_data);
+    end
+    take_pending = 1'b0;
+    if (!rst_n) begin
+      offer_held = 1'b0;
+    end
+  end
+
+  // sample input
+  bit sender_stop = 1'b0;
+  bit sender_busy = 1'b0;
+  int last_strobe_index = -1;
+  realtime send_start_time = 0.0;
+
+  task automatic strobe_sample(logic [11:0] value);
+    rx_i = value[11:6];
+    rx_q = value[5:0];
+    rx_valid = 1'b1;
+    @(negedge clk);
+    rx_valid = 1'b0;
+  endtask
+
+  task automatic send_case_samples(int first, int count);
+    sender_busy = 1'b1;
+    @(negedge clk);
+    send_start_time = now();
+    for (int n = first; n < first + count; n++) begin
+      if (sender_stop) begin
+        break;
+      end
+      last_strobe_index = n;
+      strobe_sample(samples[n]);
+      repeat (strobe - 1) @(negedge clk);
+    end
+    sender_busy = 1'b0;
+  endtask
+
+  task automatic send_constant(int count, logic [11:0] value);
+    sender_busy = 1'b1;
+    @(negedge clk);
+    for (int n = 0; n < count; n++) begin
+      if (sender_stop) begin
+        break;
+      end
+      strobe_sample(value);
+      repeat (7) @(negedge clk);
+    end
+    sender_busy = 1'b0;
+  endtask
+
+  task automatic send_noise();
+    sender_busy = 1'b1;
+    @(negedge clk);
+    while (!sender_stop) begin
+      strobe_sample(12'($urandom));
+      repeat (7) @(negedge clk);
+    end
+    sender_busy = 1'b0;
+  endtask
+
+  // busy is raised before the fork so that waits on it cannot pass early
+  task automatic start_case_samples(int first, int count);
+    sender_busy = 1'b1;
+    fork
+      send_case_samples(first, count);
+    join_none
+  endtask
+
+  task automatic start_constant(int count, logic [11:0] value);
+    sender_busy = 1'b1;
+    fork
+      send_constant(count, value);
+    join_none
+  endtask
+
+  task automatic start_noise();
+    sender_busy = 1'b1;
+    fork
+      send_noise();
+    join_none
+  endtask
+
+  task automatic stop_sender();
+    sender_stop = 1'b1;
+    wait (!sender_busy);
+    sender_stop = 1'b0;
+  endtask
+
+  task automatic wait_windows(int count);
+    repeat (count * WINDOW * 8 + 64) @(negedge clk);
+  endtask
+
+  // gain monitor for case runs
+  bit agc_watch = 1'b0;
+  logic [5:0] last_gain = 6'd32;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      if (agc_gain !== 6'd32) begin
+        fail($sformatf("agc_gain %0d during core reset, expected 32", agc_gain));
+      end
+    end else if (agc_watch && agc_gain !== last_gain) begin
+      if (!case_config.agc_en) begin
+        fail($sformatf("agc_gain moved from %0d to %0d with agc_en 0", last_gain, agc_gain));
+      end else if (agc_gain !== last_gain + 6'd1 && agc_gain !== last_gain - 6'd1) begin
+        fail($sformatf("agc_gain stepped from %0d to %0d", last_gain, agc_gain));
+      end else if (last_strobe_index % WINDOW != WINDOW - 1 && last_strobe_index % WINDOW != 0) begin
+        fail($sformatf("agc_gain moved after sample %0d, not at a window end", last_strobe_index));
+      end
+    end
+    last_gain = agc_gain;
+  end
+
+  task automatic watch_case_gain();
+    fork
+      begin
+        while (last_strobe_index < 2 * WINDOW) @(negedge clk);
+        if (!case_config.agc_en && agc_gain !== case_config.agc_init) begin
+          fail($sformatf("agc_gain %0d with agc_en 0, expected agc_init %0d", agc_gain, case_config.agc_init));
+        end
+        agc_watch = 1'b1;
+      end
+    join_none
+  endtask
+
+  // ring_out only moves on a capture or shift
+  bit ring_moved = 1'b0;
+  bit ring_reset_seen = 1'b0;
+  logic last_ring_out = 1'b0;
+
+  always @(posedge ring_clk) begin
+    ring_moved = ring_capture || ring_shift;
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_seen = 1'b1;
+  end
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      if (ring_out !== 1'b0) begin
+        fail("ring_out not low during ring reset");
+      end
+    end else if ($isunknown(ring_out)) begin
+      fail("ring_out unknown");
+    end else if (!ring_moved && !ring_reset_seen && ring_out !== last_ring_out) begin
+      fail("ring_out moved without a capture or shift");
+    end
+    ring_reset_seen = !ring_rst_n;
+    last_ring_out = ring_out;
+  end
+
+  // ring host: every task starts and ends on a falling ring_clk edge
+  task automatic ring_align();
+    @(negedge ring_clk);
+  endtask
+
+  task automatic ring_read(output ring_word_t word);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    for (int k = 0; k < RING_BITS; k++) begin
+      word[k] = ring_out;
+      ring_in = ring_out;
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  task automatic ring_load(ring_word_t word);
+    for (int k = 0; k < RING_BITS; k++) begin
+      ring_in = word[k];
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_update_now();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+  endtask
+
+  task automatic ring_write(config_t value);
+    ring_align();
+    ring_load(ring_word_t'(value));
+    ring_update_now();
+  endtask
+
+  ring_word_t ring_word;
+  status_t status;
+
+  task automatic read_status();
+    ring_align();
+    ring_read(ring_word);
+    status = ring_word[RING_BITS-1:132];
+  endtask
+
+  function automatic config_t ring_config();
+    return ring_word[CONFIG_BITS-1:0];
+  endfunction
+
+  // update_pending low means the core has acknowledged the data
+  task automatic wait_landed(config_t value, string what);
+    int tries;
+    repeat (8) @(negedge ring_clk);
+    tries = 0;
+    forever begin
+      read_status();
+      if (!ring_word[131] && !ring_word[130]) begin
+        break;
+      end
+      tries++;
+      if (tries == 40) begin
+        fail($sformatf("%s: update_pending %b core_reset %b never cleared", what, ring_word[131], ring_word[130]));
+        break;
+      end
+      repeat (8) @(negedge ring_clk);
+    end
+    if (ring_config() !== value) begin
+      fail($sformatf("%s: configuration reads back %h, written %h", what, ring_config(), value));
+    end
+    repeat (4) @(negedge ring_clk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(200.0 * UNIT);
+    @(negedge ring_clk);
+    #(5.0 * UNIT) ring_rst_n = 1'b1;
+    @(negedge clk);
+    #(period / 4.0 * UNIT) rst_n = 1'b1;
+    repeat (6) @(negedge ring_clk);
+  endtask
+
+  // resets change between edges, never on one
+  task automatic core_reset_assert();
+    @(negedge clk);
+    #(period / 4.0 * UNIT) rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    #(period / 4.0 * UNIT) rst_n = 1'b1;
+  endtask
+
+  function automatic config_t gain_config(logic [5:0] gain, bit search);
+    config_t value;
+    value = CONFIG_RESET;
+    value.agc_init = gain;
+    value.search_en = search;
+    return value;
+  endfunction
+
+  // search result checks
+  function automatic peak_t expected_peak(int r);
+    return top_file[r][36:0];
+  endfunction
+
+  function automatic string peak_text(peak_t peak);
+    return $sformatf("{valid %b metric %0d bin %0d phase %0d}", peak.valid, peak.metric,
+                     $signed(peak.bin), peak.phase);
+  endfunction
+
+  task automatic check_top_exact(string what);
+    for (int r = 0; r < 4; r++) begin
+      if (status.top[r] !== expected_peak(r)) begin
+        fail($sformatf("%s: top%0d is %s, model gives %s", what, r, peak_text(status.top[r]),
+                       peak_text(expected_peak(r))));
+      end
+    end
+  endtask
+
+  task automatic check_pass_cycles(string what);
+    if (int'(status.pass_cycles) != 2048 + lanes + 7) begin
+      fail($sformatf("%s: pass_cycles %0d, expected 2048 + LANES + 7 = %0d", what, status.pass_cycles,
+                     2048 + lanes + 7));
+    end
+  endtask
+
+  // pass polling for the first round, used while the ring is otherwise idle
+  bit first_round_seen = 1'b0;
+  bit poll_stop = 1'b0;
+  bit poll_busy = 1'b0;
+
+  task automatic judge_first_round(bit exact_top);
+    if (!first_round_seen && status.round_count != 0) begin
+      first_round_seen = 1'b1;
+      if (status.round_count != 1) begin
+        fail($sformatf("first status after a round shows round_count %0d", status.round_count));
+      end
+      if (exact_top) begin
+        check_top_exact("first round");
+      end
+      if (lanes != 0) begin
+        check_pass_cycles("first round");
+      end
+      note($sformatf("first round: top0 %s, pass_cycles %0d", peak_text(status.top[0]), status.pass_cycles));
+    end
+  endtask
+
+  task automatic poll_status(bit exact_top);
+    poll_busy = 1'b1;
+    while (!poll_stop) begin
+      read_status();
+      judge_first_round(exact_top);
+    end
+    poll_busy = 1'b0;
+  endtask
+
+  task automatic stop_polling();
+    poll_stop = 1'b1;
+    wait (!poll_busy);
+    poll_stop = 1'b0;
+  endtask
+
+  task automatic check_final_status(string what);
+    read_status();
+    if (info[5] != '1 && status.frame_count !== info[5][7:0]) begin
+      fail($sformatf("%s: frame_count %0d, expected %0d", what, status.frame_count, info[5]));
+    end
+    if (info[4] != '1 && 32'(status.drop_count) != info[4]) begin
+      fail($sformatf("%s: drop_count %0d, expected %0d", what, status.drop_count, info[4]));
+    end
+    if (status.frame_aborts != 0) begin
+      fail($sformatf("%s: frame_aborts %0d", what, status.frame_aborts));
+    end
+  endtask
+
+  task automatic quiet_tail();
+    ready_mode = 2;
+    repeat (4000) @(negedge clk);
+  endtask
+
+  // decode runs
+  task automatic run_decode(string name, string twin, bit figures);
+    load_case(name);
+    if (byte_total == 0) begin
+      fail({"case ", name, " expects no bytes"});
+    end
+    if (twin != "") begin
+      $readmemh({"tests/cases/", twin, "/bytes.hex"}, twin_bytes);
+      for (int k = 0; k < byte_total; k++) begin
+        if (twin_bytes[k] !== case_bytes[k]) begin
+          fail($sformatf("cases %s and %s differ at byte %0d", name, twin, k));
+          break;
+        end
+      end
+    end
+    expect_case_bytes(byte_total);
+    start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    ready_mode = 0;
+    watch_case_gain();
+    start_case_samples(0, sample_total);
+    fork
+      poll_status(1'b1);
+    join_none
+    wait (!sender_busy);
+    wait (bytes_taken >= expect_total);
+    stop_polling();
+    if (!first_round_seen) begin
+      fail("no round finished during the run");
+    end
+    quiet_tail();
+    check_final_status(name);
+    if (figures) begin
+      $display("FIGURE lanes %0d", lanes);
+      $display("FIGURE pass_cycles %0d", status.pass_cycles);
+    end
+    note($sformatf("%0d bytes taken, frame_count %0d, drop_count %0d", bytes_taken, status.frame_count,
+                   status.drop_count));
+  endtask
+
+  // long back-pressure in the first frame
+  localparam int HOLD_SYMBOLS = 128;
+
+  logic [7:0] got_bytes [0:MAX_BYTES-1];
+
+  always @(posedge clk) begin
+    if (take_pending && rst_n && bytes_taken < MAX_BYTES) begin
+      got_bytes[bytes_taken] = take_data;
+    end
+  end
+
+  task automatic run_backpressure();
+    int blocks;
+    int frame_bytes;
+    int symbol_cycles;
+    int hold_cycles;
+    int lower;
+    int upper;
+    realtime hold_start;
+    realtime hold_end;
+
+    load_case("backpressure");
+    blocks = int'(case_config.frame_blocks) + 1;
+    frame_bytes = blocks * BLOCK_BYTES;
+    if (blocks < 2 || byte_total <= frame_bytes) begin
+      fail($sformatf("case backpressure has %0d blocks a frame and %0d bytes", blocks, byte_total));
+      finish_run();
+    end
+    expect_case_bytes(byte_total);
+    for (int k = BLOCK_BYTES; k < frame_bytes; k++) begin
+      expect_compare[k] = 1'b0;
+    end
+    symbol_cycles = (1 << (case_config.sf_log2 < 4 ? 4 : int'(case_config.sf_log2))) * 2 * strobe;
+    hold_cycles = HOLD_SYMBOLS * symbol_cycles;
+    start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    ready_mode = 0;
+    watch_case_gain();
+    start_case_samples(0, sample_total);
+    fork
+      poll_status(1'b1);
+    join_none
+
+    wait (first_valid_time >= 0.0);
+    ready_mode = 1;
+    hold_start = now();
+    repeat (hold_cycles) @(negedge clk);
+    ready_mode = 0;
+    hold_end = now();
+    note($sformatf("byte_ready held low for %0d cycles from the first byte offered", hold_cycles));
+
+    wait (!sender_busy);
+    wait (bytes_taken >= expect_total);
+    stop_polling();
+    quiet_tail();
+    check_final_status("backpressure");
+
+    // drops fall inside the read-out of the first block, which starts at most 4096 cycles before
+    // its first byte and ends before its last byte, and a drop needs the 16-entry FIFO full
+    upper = int'(((byte_time[BLOCK_BYTES - 1] - hold_start) / period + 4096.0) / symbol_cycles) + 1 - 16;
+    lower = int'(((hold_end - hold_start) / period - 2800.0) / symbol_cycles) - 17;
+    note($sformatf("drop_count %0d, at most %0d, at least %0d once the read-out stalls", status.drop_count, upper, lower));
+    if (int'(status.drop_count) > upper) begin
+      fail($sformatf("drop_count %0d above %0d", status.drop_count, upper));
+    end else if (status.drop_count != 0 && int'(status.drop_count) < lower) begin
+      fail($sformatf("drop_count %0d below %0d for a read-out stalled to the end of the hold", status.drop_count, lower));
+    end else if (status.drop_count == 0) begin
+      note("the hold never reached the symbol FIFO, so the second block must be exact");
+      for (int k = BLOCK_BYTES; k < frame_bytes; k++) begin
+        if (got_bytes[k] !== case_bytes[k]) begin
+          fail($sformatf("byte %0d is %02x, expected %02x with no symbol dropped", k, got_bytes[k], case_bytes[k]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // search-only runs
+  task automatic run_offbin();
+    load_case("offbin");
+    expect_total = 0;
+    start_watchdog((real'(sample_total) * strobe + 200000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    watch_case_gain();
+    start_case_samples(0, sample_total);
+    poll_until_round(1'b1);
+    stop_sender();
+    quiet_tail();
+  endtask
+
+  task automatic poll_until_round(bit exact_top);
+    int polls;
+    polls = 0;
+    while (!first_round_seen) begin
+      read_status();
+      judge_first_round(exact_top);
+      polls++;
+      if (polls > 4000) begin
+        fail("no round finished");
+        break;
+      end
+    end
+  endtask
+
+  function automatic int group_total();
+    return (2048 + lanes - 1) / lanes;
+  endfunction
+
+  // lowest and highest index in the pass list of passes that test this bin and phase
+  function automatic void pass_range(config_t value, peak_t peak, output int lowest, output int highest);
+    int bin_index;
+    int group;
+    int offset;
+    lowest = -1;
+    highest = -1;
+    bin_index = int'(6'(peak.bin - value.bin_first));
+    if (bin_index > int'(value.bin_count)) begin
+      return;
+    end
+    for (int g = 0; g <= int'(value.group_count); g++) begin
+      group = (int'(value.group_first) + g) % group_total();
+      offset = (int'(peak.phase) - group * lanes + 4096) % 2048;
+      if (offset < lanes) begin
+        if (lowest < 0) begin
+          lowest = bin_index * (int'(value.group_count) + 1) + g;
+        end
+        highest = bin_index * (int'(value.group_count) + 1) + g;
+      end
+    end
+  endfunction
+
+  task automatic run_threshold();
+    config_t raised;
+    int signal_pass;
+    int highest;
+    int lowest;
+    int kept;
+    realtime land_time;
+    peak_t kept_peaks [4];
+
+    load_case("threshold");
+    expect_total = 0;
+    pass_range(case_config, expected_peak(0), signal_pass, highest);
+    if (!expected_peak(0).valid || signal_pass < 0) begin
+      fail("case threshold: top0 of the model is not a detection inside the pass list");
+      finish_run();
+    end
+    note($sformatf("signal in pass %0d of %0d", signal_pass, passes));
+    if (signal_pass == passes - 1) begin
+      note("signal in the last pass, the change only reaches the next round");
+    end
+    raised = case_config;
+    raised.threshold = '1;
+
+    start_watchdog((real'(sample_total) * strobe + 200000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    start_case_samples(0, sample_total);
+    ring_align();
+    ring_load(ring_word_t'(raised));
+
+    // land the new threshold in the middle of the signal's pass
+    wait (sender_busy);
+    land_time = send_start_time + (2047.0 * strobe + 4.0 + signal_pass * pass_length + pass_length / 2.0) * period;
+    while (now() < land_time - 2.0 * RING_PERIOD) begin
+      @(negedge ring_clk);
+    end
+    ring_update_now();
+    note($sformatf("threshold raised to %0d, aimed at %.1f ns", raised.threshold, land_time));
+    poll_until_round(1'b0);
+    if (ring_config() !== raised) begin
+      fail("raised threshold not read back");
+    end
+
+    // passes up to the signal keep the model list, later passes add nothing
+    kept = 0;
+    for (int r = 0; r < 4; r++) begin
+      pass_range(case_config, expected_peak(r), lowest, highest);
+      if (expected_peak(r).valid && highest <= signal_pass) begin
+        kept_peaks[kept] = expected_peak(r);
+        kept++;
+      end
+    end
+    for (int r = 0; r < kept; r++) begin
+      if (status.top[r] !== kept_peaks[r]) begin
+        fail($sformatf("top%0d is %s, expected %s from a pass at the old threshold", r,
+                       peak_text(status.top[r]), peak_text(kept_peaks[r])));
+      end
+    end
+    // a full model list may have pushed out entries that the shorter round keeps
+    for (int r = kept; r < 4; r++) begin
+      if (!status.top[r].valid) begin
+        continue;
+      end
+      pass_range(case_config, status.top[r], lowest, highest);
+      if (lowest < 0 || lowest > signal_pass) begin
+        fail($sformatf("top%0d %s comes from a pass after the threshold was raised", r, peak_text(status.top[r])));
+      end else if (!expected_peak(3).valid) begin
+        fail($sformatf("top%0d %s is not in the model list", r, peak_text(status.top[r])));
+      end else if (kept > 0 && status.top[r].metric > kept_peaks[kept - 1].metric) begin
+        fail($sformatf("top%0d %s ranks above the model entries", r, peak_text(status.top[r])));
+      end
+    end
+    stop_sender();
+    quiet_tail();
+  endtask
+
+  // the sample strobed in the first cycle after the release opens the first gain window, so the
+  // second window must close exactly on the 512th strobe
+  task automatic first_strobe_check(string what);
+    logic [5:0] gain_before;
+    @(negedge clk);
+    @(negedge clk);
+    gain_before = 6'd32;
+    for (int n = 0; n < 2 * WINDOW; n++) begin
+      strobe_sample(12'b011111_011111);
+      repeat (7) @(negedge clk);
+      if (n == WINDOW + 40) begin
+        gain_before = agc_gain;
+        if (gain_before !== 6'd32 && gain_before !== 6'd31) begin
+          fail($sformatf("%s: agc_gain %0d after the first window, expected 32 or 31", what, gain_before));
+        end
+      end
+      if (n == 2 * WINDOW - 2 && agc_gain !== gain_before) begin
+        fail($sformatf("%s: agc_gain %0d before the 512th strobe, expected %0d", what, agc_gain, gain_before));
+      end
+    end
+    repeat (16) @(negedge clk);
+    if (agc_gain !== gain_before - 6'd1) begin
+      fail($sformatf("%s: agc_gain %0d after the 512th strobe, expected %0d, so the strobe in the first cycle was lost",
+                     what, agc_gain, gain_before - 6'd1));
+    end
+  endtask
+
+  function automatic config_t stepping_config();
+    config_t value;
+    value = CONFIG_RESET;
+    value.agc_en = 1'b1;
+    value.agc_high = 8'd8;
+    return value;
+  endfunction
+
+  // core reset mid-pass, inside the configuration handshake, and a strobe right after
+  task automatic run_core_reset();
+    config_t value;
+    realtime reset_time;
+    realtime update_time;
+    int core_offsets [7] = '{0, 3, 6, 10, 16, 24, 34};
+
+    load_case("threshold");
+    expect_total = 0;
+    start_watchdog((3.0 * sample_total * strobe + 600000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    start_case_samples(0, sample_total);
+
+    // mid-pass
+    wait (sender_busy);
+    reset_time = send_start_time + (2047.0 * strobe + 4.0 + (passes > 1 ? 1.5 : 0.5) * pass_length) * period;
+    while (now() < reset_time) @(negedge clk);
+    core_reset_assert();
+    sender_stop = 1'b1;
+    repeat (12) @(negedge clk);
+    core_reset_release();
+    wait (!sender_busy);
+    sender_stop = 1'b0;
+    note("core reset in the middle of a pass");
+    wait_landed(case_config, "resend after a reset mid-pass");
+    if (status.round_count != 0 || status.top[0].valid || status.frame_count != 0) begin
+      fail($sformatf("status after core reset: round_count %0d top0 valid %b frame_count %0d",
+                     status.round_count, status.top[0].valid, status.frame_count));
+    end
+    start_case_samples(0, sample_total);
+    first_round_seen = 1'b0;
+    poll_until_round(1'b1);
+    stop_sender();
+
+    // short resets at several points of a transfer to the core
+    start_noise();
+    foreach (core_offsets[o]) begin
+      value = gain_config(6'(8 + o), 1'b0);
+      ring_align();
+      ring_load(ring_word_t'(value));
+      ring_update = 1'b1;
+      @(posedge ring_clk);
+      update_time = now();
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      while (now() < update_time + core_offsets[o] * period) @(negedge clk);
+      core_reset_assert();
+      repeat (3) @(negedge clk);
+      core_reset_release();
+      wait_landed(value, $sformatf("core reset %0d cycles into a transfer", core_offsets[o]));
+      wait_windows(2);
+      if (agc_gain !== value.agc_init) begin
+        fail($sformatf("agc_gain %0d after a core reset %0d cycles into a transfer, expected %0d", agc_gain,
+                       core_offsets[o], value.agc_init));
+      end
+    end
+    stop_sender();
+
+    // strobe in the first cycle after a short reset
+    value = stepping_config();
+    ring_write(value);
+    wait_landed(value, "stepping gain configuration");
+    core_reset_assert();
+    repeat (3) @(negedge clk);
+    core_reset_release();
+    first_strobe_check("short core reset");
+  endtask
+
+  // updates while the core is held in reset, then a core reset alone
+  task automatic run_config_in_reset();
+    config_t first;
+    config_t second;
+    config_t third;
+
+    expect_total = 0;
+    start_watchdog(4.0e6);
+    power_up();
+    first = gain_config(6'd40, 1'b1);
+    second = stepping_config();
+    core_reset_assert();
+    repeat (4) @(negedge ring_clk);
+    read_status();
+    if (ring_word[130] !== 1'b1) begin
+      fail("core_reset reads 0 while rst_n is low");
+    end
+    ring_write(first);
+    read_status();
+    if (ring_word[131] !== 1'b1 || ring_config() !== first) begin
+      fail($sformatf("first update in core reset: update_pending %b, configuration %h", ring_word[131], ring_config()));
+    end
+    ring_write(second);
+    read_status();
+    if (ring_word[131] !== 1'b1 || ring_word[130] !== 1'b1 || ring_config() !== second) begin
+      fail($sformatf("second update in core reset: update_pending %b core_reset %b configuration %h",
+                     ring_word[131], ring_word[130], ring_config()));
+    end
+
+    // a first update winning would hold the gain at 40
+    core_reset_release();
+    first_strobe_check("two updates in core reset");
+    read_status();
+    if (ring_word[131] || ring_word[130] || ring_config() !== second || status.search_state != 0) begin
+      fail($sformatf("after the reset: update_pending %b core_reset %b search_state %0d configuration %h",
+                     ring_word[131], ring_word[130], status.search_state, ring_config()));
+    end
+
+    // core reset alone after a delivered update
+    third = gain_config(6'd24, 1'b0);
+    ring_write(third);
+    wait_landed(third, "gain configuration");
+    start_noise();
+    wait_windows(2);
+    if (agc_gain !== 6'd24) begin
+      fail($sformatf("agc_gain %0d, agc_init 24 written", agc_gain));
+    end
+    core_reset_assert();
+    repeat (10) @(negedge clk);
+    core_reset_release();
+    wait_landed(third, "resend after a core reset alone");
+    wait_windows(2);
+    if (agc_gain !== 6'd24) begin
+      fail($sformatf("agc_gain %0d after a core reset alone, the resent agc_init is 24", agc_gain));
+    end
+    stop_sender();
+  endtask
+
+  // core reset in the middle of a frame while a byte is offered
+  task automatic run_frame_reset();
+    load_case("backpressure");
+    if (case_config.frame_blocks == 0) begin
+      fail("case backpressure has one block a frame");
+      finish_run();
+    end
+    expect_case_bytes(BLOCK_BYTES);
+    start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    ready_mode = 0;
+    start_case_samples(0, sample_total);
+
+    wait (bytes_taken >= 100);
+    ready_mode = 1;
+    read_status();
+    if (!status.frame_active) begin
+      fail("frame_active low while the first block of a two-block frame leaves");
+    end
+    @(negedge clk);
+    while (byte_valid !== 1'b1) @(negedge clk);
+    #(period / 4.0 * UNIT) rst_n = 1'b0;
+    #(period / 8.0 * UNIT);
+    if (byte_valid !== 1'b0) begin
+      fail("byte_valid did not fall at the assertion of rst_n");
+    end
+    expect_total = bytes_taken;
+    sender_stop = 1'b1;
+    note($sformatf("core reset with byte %0d offered", bytes_taken));
+    repeat (4) @(negedge ring_clk);
+    read_status();
+    if (ring_word[130] !== 1'b1) begin
+      fail("core_reset reads 0 while rst_n is low");
+    end
+    core_reset_release();
+    wait (!sender_busy);
+    sender_stop = 1'b0;
+    ready_mode = 0;
+
+    wait_landed(case_config, "resend after a reset mid-frame");
+    if (status.frame_active || status.frame_count != 0 || status.drop_count != 0 || status.locked ||
+        status.round_count != 0) begin
+      fail($sformatf("status after core reset: frame_active %b frame_count %0d drop_count %0d locked %b round_count %0d",
+                     status.frame_active, status.frame_count, status.drop_count, status.locked, status.round_count));
+    end
+
+    // the resent search_en must start a round on silence
+    start_constant(2048 + (passes + 2) * pass_length / 8, 12'd0);
+    first_round_seen = 1'b0;
+    poll_until_round(1'b0);
+    if (status.top[0].valid) begin
+      fail($sformatf("detection on zero samples: %s", peak_text(status.top[0])));
+    end
+    stop_sender();
+    quiet_tail();
+  endtask
+
+  // ring reset mid-transfer and the ring commands around its release
+  task automatic ring_reset_pulse(int cycles);
+    #(5.0 * UNIT) ring_rst_n = 1'b0;
+    #(5.0 * UNIT);
+    if (ring_out !== 1'b0) begin
+      fail("ring_out did not fall at the assertion of ring_rst_n");
+    end
+    @(negedge ring_clk);
+    repeat (cycles - 1) @(negedge ring_clk);
+    #(5.0 * UNIT) ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic run_ring_reset();
+    config_t value;
+    logic [5:0] gain_now;
+    logic [7:0] rounds_before;
+    config_t cleared;
+    ring_word_t zero_word;
+    ring_word_t seen;
+
+    expect_total = 0;
+    start_watchdog(8.0e6);
+    power_up();
+    value = gain_config(6'd21, 1'b1);
+    ring_write(value);
+    wait_landed(value, "first gain configuration");
+    start_noise();
+    wait_windows(2);
+    if (agc_gain !== 6'd21) begin
+      fail($sformatf("agc_gain %0d, agc_init 21 written", agc_gain));
+    end
+    gain_now = 6'd21;
+    first_round_seen = 1'b0;
+    poll_until_round(1'b0);
+    rounds_before = status.round_count;
+
+    for (int offset = 0; offset < 4; offset++) begin
+      value = gain_config(6'(40 + offset), 1'b1);
+      ring_write(value);
+      repeat (offset) @(negedge ring_clk);
+      if (ring_out !== 1'b1) begin
+        fail("ring_out is not bit 0 of the word just shifted in");
+      end
+      ring_reset_pulse(1);
+      ring_read(ring_word);
+      status = ring_word[RING_BITS-1:132];
+      if (ring_config() !== CONFIG_RESET || ring_word[131] || ring_word[130]) begin
+        fail($sformatf("capture in the first ring cycle after reset: configuration %h update_pending %b core_reset %b",
+                       ring_config(), ring_word[131], ring_word[130]));
+      end
+      wait_windows(2);
+      if (agc_gain !== gain_now && agc_gain !== value.agc_init) begin
+        fail($sformatf("agc_gain %0d after a ring reset, expected %0d or %0d", agc_gain, gain_now, value.agc_init));
+      end
+      gain_now = agc_gain;
+      repeat (2) @(negedge clk);
+      value = gain_config(6'(50 + offset), 1'b1);
+      ring_write(value);
+      wait_landed(value, "update after a ring reset");
+      wait_windows(2);
+      if (agc_gain !== value.agc_init) begin
+        fail($sformatf("agc_gain %0d after an update following a ring reset, expected %0d", agc_gain, value.agc_init));
+      end
+      gain_now = value.agc_init;
+    end
+
+    // update in the first ring cycle after a short reset mid-transfer
+    for (int offset = 0; offset < 4; offset++) begin
+      value = gain_config(6'(30 + offset), 1'b1);
+      ring_write(value);
+      repeat (offset) @(negedge ring_clk);
+      ring_reset_pulse(1);
+      ring_update_now();
+      read_status();
+      cleared = ring_config();
+      wait_landed(cleared, "update in the first cycle after a ring reset");
+      wait_windows(2);
+      if (!cleared.agc_en && agc_gain !== cleared.agc_init) begin
+        fail($sformatf("agc_gain %0d, ring holds agc_init %0d after an update right after ring reset",
+                       agc_gain, cleared.agc_init));
+      end
+      value = gain_config(6'(44 + offset), 1'b1);
+      ring_write(value);
+      wait_landed(value, "update after a ring reset");
+      wait_windows(2);
+      if (agc_gain !== value.agc_init) begin
+        fail($sformatf("agc_gain %0d, expected %0d after an update following a ring reset", agc_gain, value.agc_init));
+      end
+      gain_now = value.agc_init;
+    end
+
+    // shift register contents at reset
+    ring_align();
+    ring_reset_pulse(2);
+    for (int k = 0; k < RING_BITS; k++) begin
+      zero_word[k] = ring_out;
+      ring_in = ring_out;
+      ring_shift = 1'b1;
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+
+    // shifts in the two release cycles are dropped, the third is taken
+    ring_align();
+    #(5.0 * UNIT) ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    #(5.0 * UNIT) ring_rst_n = 1'b1;
+    ring_in = 1'b1;
+    ring_shift = 1'b1;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_in = 1'b0;
+    for (int k = 0; k < RING_BITS; k++) begin
+      seen[k] = ring_out;
+      ring_shift = (k < RING_BITS - 1);
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    if (seen !== {1'b1, zero_word[RING_BITS-1:1]}) begin
+      fail($sformatf("shifts around the ring reset release: read %h, expected %h", seen,
+                     {1'b1, zero_word[RING_BITS-1:1]}));
+    end
+
+    // the core went on working
+    repeat (20) @(negedge ring_clk);
+    read_status();
+    if (status.round_count == rounds_before || ring_word[130]) begin
+      fail($sformatf("core stalled across ring resets: round_count %0d, before %0d", status.round_count,
+                     rounds_before));
+    end
+    if (agc_gain !== gain_now) begin
+      fail($sformatf("agc_gain %0d after ring resets alone, expected %0d", agc_gain, gain_now));
+    end
+    stop_sender();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    note($sformatf("clk period %.3f ns", period));
+    case (test_name)
+      "workload": run_decode("workload", "", 1'b1);
+      "phase180": run_decode("phase180", "workload", 1'b0);
+      "lowsnr": run_decode("lowsnr", "", 1'b0);
+      "zeros": run_decode("zeros", "", 1'b0);
+      "backpressure": run_backpressure();
+      "offbin": run_offbin();
+      "threshold": run_threshold();
+      "core_reset": run_core_reset();
+      "frame_reset": run_frame_reset();
+      "ring_reset": run_ring_reset();
+      "config_in_reset": run_config_in_reset();
+      default: fail("unknown +test");
+    endcase
+    finish_run();
+  end
+
+endmodule
