@@ -22,11 +22,14 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(B)/logs/$(1).time
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place ci ci-flow check-floorplan test-check-floorplan times clean
+.PHONY: all kit synth floorplan pdn global_place place ci ci-place ci-flow check-floorplan test-check-floorplan times clean
 
 all: place
 
-ci: ci-flow test-check-floorplan
+ci:
+	bash tests/ci.sh
+
+ci-place: ci-flow test-check-floorplan
 
 ci-flow: $(B)/reports/1_synth.txt $(B)/reports/2_floorplan.txt $(B)/reports/3_pdn.txt \
 	$(B)/reports/4_1_place_gp.txt check-floorplan

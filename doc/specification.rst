@@ -537,16 +537,31 @@ two-stage release, bypassed by ``test_mode``).
 Sizing
 ------
 
-The requirement is about 31,000 placed cells. ``LANES`` is set from the first
-synthesis and placement to the value in 24 to 40 that comes nearest. The
-choice and the counts behind it are recorded in the runs table.
+The requirement is about 31,000 placed cells, and ``LANES`` is set from the
+first synthesis and placement to the value in 24 to 40 that comes nearest. At
+the smallest value the block places about 66,400 cells (run 01 of the runs
+table), because every unit came out near twice its estimate on this kit, which
+has no full adder cell and a reset pin on every register. ``LANES`` is
+therefore 24, and the planned size of the block is corrected to about 66,000
+placed cells and 960,000 um2 of cell area. The outline follows from that size.
+
+============================ ================= =================
+unit                         planned cells     synthesized cells
+============================ ================= =================
+one ``corr_lane``            520               about 920
+``tracker``                  3,400             about 8,000
+``viterbi``                  4,200             about 10,000
+``ring_station``             1,500             about 3,400
+============================ ================= =================
 
 Floorplan
 ---------
 
 The outline is about 5:1, long axis east-west, between the radio to the south
 and the MCU subsystem to the north. The outline is fixed at RTL freeze from the
-measured cell area at a starting utilization of 52%.
+measured cell area at a starting utilization of 52%. The estimate from run 01
+is a die of 3,595.68 x 737.10 um and a core of 3,575.52 x 714.42 um, from
+799,599 um2 of synthesized cells and 519,249 um2 of macros.
 
 - South edge: the four capture macros in a row against the core edge, pins
   facing north, in the order A0 A1, a 60 um gap for ``clk`` and ``rst_n``, B0
