@@ -1,9 +1,12 @@
 include = "signoff/dbb.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/dbb/1_synth.v"
-odb = "build/dbb/6_final.odb"
+odb = "build/dbb/$stage.odb"
 gds = "build/dbb/6_final.gds"
 
 [[mode]]
@@ -37,3 +40,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# clock domain crossings, all between clk and ring_clk inside the ring station
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_req", "u_ring.config_ack", "u_ring.status_req", "u_ring.status_ack", "u_core_reset_sync.stage2"]
+reason = "four-phase handshake req and ack, and the core's reset state for the ring's core_reset bit, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold", "u_ring.status_hold", "u_ring.config_wanted"]
+reason = "held from req to ack and taken only on the synchronized req rise while the receiver's ack is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through reset_sync"
