@@ -26,14 +26,17 @@ already places twice the required 31,000 cells, LANES is set to 24, and the
 planned size is corrected in the specification (Sizing). The design was
 neither padded nor cut.
 
-===================== =============== ===============
-figure                LANES = 24      planned (32)
-===================== =============== ===============
-synthesized cells     58,250          32,300 (units)
-placed cells          66,375          about 37,000
-cell area (um2)       960,162
-macro area (um2)      519,249         519,249
-===================== =============== ===============
+===================================== =============== =============== ===============
+figure                                LANES = 24      LANES = 32      plan at 32
+===================================== =============== =============== ===============
+synthesized cells, no buffers or ties 58,250          65,022          32,300 (units)
+synthesized cell area (um2)           799,599         888,223
+placed cells                          66,375          not placed      about 37,000
+placed cell area (um2)                960,162         not placed
+===================================== =============== =============== ===============
+
+The LANES = 32 synthesis was run with ``LANES=32 make synth`` on the same
+commit, to measure the cost of a lane (about 850 synthesized cells).
 
 Outline
 -------
