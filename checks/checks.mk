@@ -1,0 +1,94 @@
+CHECK_OUT := build/dbb/checks
+CHECK_CASES := tests/cases/own
+RCX_RULES ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+ROUTED_ODB ?= build/dbb/6_final.odb
+
+.PHONY: checks test-checks check-scan-flush check-reset-known check-targets check-rc check-stage-margins rc-fit \
+	test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+
+checks: check-scan-flush check-reset-known check-targets check-rc check-stage-margins
+
+test-checks: test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+
+# scan chains
+check-scan-flush:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/scan_flush.py --chains build/dbb/reports/scan_chains.txt --work $(CHECK_OUT)/scan_flush
+
+test-scan-flush:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/scan_flush.py --top scan_small --netlist $(CHECK_CASES)/scan_small.v \
+		--chains $(CHECK_CASES)/scan_small_chains.txt --work $(CHECK_OUT)/test_scan_good
+	@if python3 checks/scan_flush.py --top scan_small --netlist $(CHECK_CASES)/scan_small.v \
+		--chains $(CHECK_CASES)/scan_small_wrong_length.txt --work $(CHECK_OUT)/test_scan_length \
+		> $(CHECK_OUT)/test_scan_length.log 2>&1; then \
+		echo "scan_flush passed a chain report with a wrong length"; exit 1; fi
+	@grep -q "chain 0: .* bits differ after 3 shifts" $(CHECK_OUT)/test_scan_length.log
+	@if python3 checks/scan_flush.py --top scan_small --netlist $(CHECK_CASES)/scan_small_swapped.v \
+		--chains $(CHECK_CASES)/scan_small_chains.txt --work $(CHECK_OUT)/test_scan_swapped \
+		> $(CHECK_OUT)/test_scan_swapped.log 2>&1; then \
+		echo "scan_flush passed a netlist with two links swapped"; exit 1; fi
+	@grep -q "chain 0 position 1: report" $(CHECK_OUT)/test_scan_swapped.log
+	@echo "scan_flush rejected the wrong length and the swapped links as expected"
+
+# outputs known after reset
+check-reset-known:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/reset_known.py --work $(CHECK_OUT)/reset_known
+
+test-reset-known:
+	@mkdir -p $(CHECK_OUT)
+	sed -f $(CHECK_CASES)/reset_removed.sed build/dbb/1_synth.v > $(CHECK_OUT)/reset_removed.v
+	@if cmp -s build/dbb/1_synth.v $(CHECK_OUT)/reset_removed.v; then \
+		echo "$(CHECK_CASES)/reset_removed.sed found no byte_valid flop to change"; exit 1; fi
+	@if python3 checks/reset_known.py --netlist $(CHECK_OUT)/reset_removed.v --work $(CHECK_OUT)/test_reset_removed \
+		> $(CHECK_OUT)/test_reset_removed.log 2>&1; then \
+		echo "reset_known passed a byte_valid flop without reset"; exit 1; fi
+	@grep -q "byte_valid x" $(CHECK_OUT)/test_reset_removed.log
+	@echo "reset_known rejected the byte_valid flop without reset as expected"
+
+# floorplan, clock tree and layer targets
+check-targets:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/targets.py --work $(CHECK_OUT)/targets
+
+test-targets:
+	@mkdir -p $(CHECK_OUT)
+	@if python3 checks/targets.py --figures $(CHECK_CASES)/targets_sram_late.txt --work $(CHECK_OUT)/test_targets \
+		> $(CHECK_OUT)/test_targets.log 2>&1; then \
+		echo "targets passed an SRAM clock 0.3 ns early"; exit 1; fi
+	@grep -q "surv0.u_macro clock at slow .* MISSED" $(CHECK_OUT)/test_targets.log
+	@echo "targets rejected $(CHECK_CASES)/targets_sram_late.txt as expected"
+
+# layer RC correlation
+$(CHECK_OUT)/rc_layers.tsv: $(ROUTED_ODB) checks/rc_layers.tcl
+	@mkdir -p $(CHECK_OUT)
+	ODB=$(ROUTED_ODB) RCX_RULES=$(RCX_RULES) OUT=$@ openroad -no_init -no_splash -exit checks/rc_layers.tcl \
+		> $(CHECK_OUT)/rc_layers.log 2>&1 || { tail -20 $(CHECK_OUT)/rc_layers.log; exit 1; }
+
+check-rc: $(CHECK_OUT)/rc_layers.tsv
+	python3 checks/rc_fit.py --layers $< --rc build/kit/rc.tcl
+
+rc-fit: $(CHECK_OUT)/rc_layers.tsv
+	python3 checks/rc_fit.py --layers $< --rc build/kit/rc.tcl --write checks/rc_table.tcl --source $(ROUTED_ODB)
+
+test-rc:
+	@mkdir -p $(CHECK_OUT)
+	python3 checks/rc_fit.py --layers $(CHECK_CASES)/rc_layers_small.tsv --rc $(CHECK_CASES)/rc_table_good.tcl
+	@if python3 checks/rc_fit.py --layers $(CHECK_CASES)/rc_layers_small.tsv --rc $(CHECK_CASES)/rc_table_metal3_low.tcl \
+		> $(CHECK_OUT)/test_rc.log 2>&1; then \
+		echo "rc_fit passed a Metal3 capacitance 23% low"; exit 1; fi
+	@grep -q "Metal3: estimate" $(CHECK_OUT)/test_rc.log
+	@echo "rc_fit rejected $(CHECK_CASES)/rc_table_metal3_low.tcl as expected"
+
+# stage margins against the extracted slack
+check-stage-margins:
+	python3 checks/stage_margins.py --reports build/dbb/reports --signoff build/signoff/dbb/report.json
+
+test-stage-margins:
+	@mkdir -p $(CHECK_OUT)
+	@if python3 checks/stage_margins.py --reports $(CHECK_CASES)/margins --signoff $(CHECK_CASES)/margins/report.json \
+		> $(CHECK_OUT)/test_margins.log 2>&1; then \
+		echo "stage_margins passed a stage whose margin was exceeded"; exit 1; fi
+	@grep -q "5_2_cts .* MISSED" $(CHECK_OUT)/test_margins.log
+	@echo "stage_margins rejected the 5_2_cts margin in $(CHECK_CASES)/margins as expected"

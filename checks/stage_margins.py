@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+MARGIN = re.compile(r"^expected setup change before sign-off: ([-+]?\d+(?:\.\d+)?) ns, from (.+)$")
+WNS = re.compile(r"^(slow|typ|fast)\s+setup WNS\s+([-+]?\d+(?:\.\d+)?) ns")
+STAGE = re.compile(r"^(\d+(?:_\d+)?_[a-z_]+)\.notes\.txt$")
+
+
+def fail(message):
+    print(f"stage_margins: {message}")
+    sys.exit(1)
+
+
+def stage_figures(reports, stage):
+    notes = (reports / f"{stage}.notes.txt").read_text().splitlines()
+    margins = [MARGIN.match(line.strip()) for line in notes if line.startswith("expected setup change")]
+    if len(margins) != 1 or margins[0] is None:
+        fail(f"{stage}.notes.txt needs exactly one line 'expected setup change before sign-off: X ns, from ...'")
+    report = reports / f"{stage}.txt"
+    if not report.exists():
+        fail(f"missing {report}")
+    slacks = [float(found.group(2)) for found in map(WNS.match, report.read_text().splitlines()) if found]
+    if not slacks:
+        fail(f"{report} gives no setup WNS")
+    return float(margins[0].group(1)), margins[0].group(2), min(slacks)
+
+
+def extracted_slack(path):
+    if not path.exists():
+        fail(f"missing sign-off report {path}")
+    figures = json.loads(path.read_text()).get("figures", {})
+    value = figures.get("setup_slack_ns")
+    if not isinstance(value, (int, float)):
+        fail(f"{path} gives no setup_slack_ns (run the sign-off with the timing group on the routed database)")
+    return float(value)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", default="build/dbb/reports")
+    parser.add_argument("--signoff", default="build/signoff/dbb/report.json")
+    parser.add_argument("--slack", type=float, help="extracted post-route setup WNS in ns, in place of the sign-off report")
+    args = parser.parse_args()
+
+    reports = Path(args.reports)
+    if not reports.is_dir():
+        fail(f"missing {reports}")
+    stages = sorted(found.group(1) for found in (STAGE.match(path.name) for path in reports.iterdir()) if found)
+    if not stages:
+        fail(f"no stage notes in {reports}")
+    final = args.slack if args.slack is not None else extracted_slack(Path(args.signoff))
+    source = "given" if args.slack is not None else args.signoff
+
+    # a stage's margin covers a loss down to its WNS plus the margin; gaining more than that is no miss
+    print(f"stage_margins: extracted setup WNS {final:+.3f} ns ({source})")
+    print(f"{'stage':<14} {'WNS ns':>9} {'margin ns':>10} {'predicted':>10} {'extracted':>10} {'left ns':>8}  state  margin from")
+    misses = 0
+    for stage in stages:
+        margin, reason, wns = stage_figures(reports, stage)
+        predicted = wns + margin
+        left = final - predicted
+        state = "met" if left >= 0 else "MISSED"
+        misses += left < 0
+        print(f"{stage:<14} {wns:+9.3f} {margin:+10.3f} {predicted:+10.3f} {final:+10.3f} {left:+8.3f}  "
+              f"{state:<6} {reason}")
+    print(f"stage_margins: {len(stages)} stages, {misses} outside their margin")
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
