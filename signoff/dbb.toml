@@ -1,5 +1,6 @@
 include = "signoff/dbb.limits.toml"
 design = "design.json"
+patience = 4
 
 [vars]
 stage = "6_final"
