@@ -78,6 +78,7 @@
       "+test=backpressure",
       "+test=offbin",
       "+test=threshold",
+      "+test=rounds",
       "+test=core_reset",
       "+test=config_in_reset",
       "+test=frame_reset",

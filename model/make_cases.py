@@ -11,9 +11,11 @@ import numpy as np
 
 from coding import BLOCK_BYTES, BLOCK_SYMBOLS, encode_block, interleave
 from configuration import CONFIG_BITS, configuration, pack, spreading_log2, unpack
-from receiver import group_total, pass_list, receive, round_cycles, tracker_start
+from receiver import (group_total, pass_list, receive, round_cycles, search_rounds, sync_correlation,
+                      tracker_start)
 from spreading import WINDOW, gold_chips
-from transmitter import CARRIER, SAMPLE_RATE, channel, chip_position, frame_symbols, preamble
+from transmitter import (CARRIER, SAMPLE_RATE, channel, chip_position, frame_symbols, preamble, quantize,
+                         spread_carrier)
 
 STROBE = 8
 BIN_STEP = 32768
@@ -23,6 +25,11 @@ LOCK_SYMBOLS = 8
 FRAME_GAP = 0
 TAIL_SYMBOLS = 1
 SEARCH_TAIL = 256
+ROUND_SIGNALS = 3
+ROUND_AMPLITUDES = (9, 12, 15)
+STRONG_METRIC = 32768
+
+TAP_TAIL = 200
 
 LOOP_GAINS = dict(dll_shift=3, pll_shift_p=0, pll_shift_i=0, soft_shift=7, sync_threshold=96)
 
@@ -51,24 +58,31 @@ class Case:
     polarity: int = 0
     clean: bool = True
     soft_shift: int = LOOP_GAINS["soft_shift"]
+    tail: int = TAIL_SYMBOLS
+    sync_exact: bool = False
+    rounds: bool = False
 
 
 CASES = [
     Case("workload", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=10, sigma=6,
-         carrier_seed=41, threshold=16000, payload_seed=11, noise_seed=21, polarity=1),
+         carrier_seed=41, threshold=16000, payload_seed=11, noise_seed=21, polarity=1, sync_exact=True),
     Case("phase180", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=10, sigma=6,
          carrier_seed=41, carrier_added=math.pi, threshold=16000, payload_seed=11, noise_seed=21,
-         polarity=-1),
+         polarity=-1, sync_exact=True),
     Case("lowsnr", True, sf_log2=4, seg_log2=5, bin=5, offset=0.05, phase=777, amplitude=3.5, sigma=8.5,
-         carrier_seed=43, threshold=14000, payload_seed=11, noise_seed=23, clean=False, soft_shift=5),
+         carrier_seed=43, threshold=14000, payload_seed=11, noise_seed=23, clean=False, soft_shift=5,
+         tail=TAP_TAIL, sync_exact=True),
     Case("zeros", True, sf_log2=4, seg_log2=5, bin=-3, offset=-0.04, phase=1500, amplitude=16, sigma=4,
-         carrier_seed=45, threshold=30000, taps=(3, 7), payload="zeros", noise_seed=25),
+         carrier_seed=45, threshold=30000, taps=(3, 7), payload="zeros", noise_seed=25, sync_exact=True),
     Case("backpressure", True, sf_log2=4, seg_log2=5, bin=-7, offset=0.03, phase=300, amplitude=10,
          sigma=8, carrier_seed=47, threshold=18000, frame_sizes=(2, 1), payload_seed=13, noise_seed=27),
     Case("offbin", False, sf_log2=8, seg_log2=9, bin=-2, offset=1 / 3, phase=1280, amplitude=6, sigma=8,
          carrier_seed=49, threshold=10000, bins=(-1, 3), groups=(-1, 2), payload_seed=15, noise_seed=29),
-    Case("threshold", False, sf_log2=10, seg_log2=9, bin=0, offset=0.0, phase=44, amplitude=4, sigma=8,
+    Case("threshold", False, sf_log2=10, seg_log2=9, bin=0, offset=0.0, phase=47, amplitude=4, sigma=8,
          carrier_seed=51, threshold=6000, bins=(-1, 2), groups=(-2, 4), payload_seed=17, noise_seed=31),
+    Case("rounds", False, sf_log2=13, seg_log2=8, bin=3, offset=0.0, phase=960, amplitude=0, sigma=2,
+         carrier_seed=53, threshold=10000, bins=(0, 1), groups=(0, 1), payload_seed=19, noise_seed=33,
+         rounds=True),
 ]
 
 
@@ -119,7 +133,7 @@ def transmission(case, lanes, blocks):
             symbols += frame_symbols(blocks[first_block:first_block + size], lead)
             sync_ends.append(begin + len(symbols) - size * BLOCK_SYMBOLS)
             first_block += size
-        symbols += preamble(TAIL_SYMBOLS)
+        symbols += preamble(case.tail)
         count = sample_at_symbol(case, begin + len(symbols)) - 1
     else:
         start = 0
@@ -131,6 +145,46 @@ def transmission(case, lanes, blocks):
     samples = channel(symbols, begin, count, chips, spreading_factor, case.phase, case.amplitude,
                       frequency, carrier_phase(case), case.sigma, case.noise_seed)
     return samples, sync_ends
+
+
+def round_count(lanes):
+    return -(-lanes // ROUND_SIGNALS)
+
+
+def round_signals(case, lanes):
+    # round r puts its signals on lanes r, r + R and r + 2R of one group, so that every lane holds
+    # the main peak of one round
+    count = round_count(lanes)
+    group = case.phase // lanes
+    generator = random.Random(case.carrier_seed)
+    rounds = []
+    for index in range(count):
+        signals = []
+        for order, lane in enumerate(range(index, lanes, count)):
+            amplitude = ROUND_AMPLITUDES[(index + order) % len(ROUND_AMPLITUDES)]
+            frequency = (case.bin + generator.uniform(-0.1, 0.1)) * BIN_SPACING
+            phase = (group * lanes + lane) % WINDOW
+            signals.append((lane, phase, amplitude, frequency, generator.uniform(0.0, 2 * math.pi)))
+        rounds.append(signals)
+    return rounds
+
+
+def round_transmission(case, lanes):
+    values = case_configuration(case, lanes)
+    passes = len(pass_list(values, lanes))
+    signals = round_signals(case, lanes)
+    count = len(signals) * WINDOW + math.ceil(round_cycles(lanes, passes) / STROBE) + SEARCH_TAIL
+    chips = gold_chips(*case.taps)
+    total_i = np.zeros(count)
+    total_q = np.zeros(count)
+    for index, round_set in enumerate(signals):
+        window = np.arange(index * WINDOW, (index + 1) * WINDOW)
+        for _, phase, amplitude, frequency, start in round_set:
+            part_i, part_q = spread_carrier(window, chips, phase, amplitude, frequency, start)
+            total_i[window] += part_i
+            total_q[window] += part_q
+    noise = np.random.default_rng(case.noise_seed).normal(0.0, case.sigma, (2, count))
+    return (quantize(total_i + noise[0]), quantize(total_q + noise[1])), signals
 
 
 def write_case(folder, values, samples, expected, top, info):
@@ -164,6 +218,18 @@ def require(condition, text):
         raise CaseError(text)
 
 
+def check_rounds(case, lanes, values, samples, signals, rounds):
+    require(search_rounds(samples[0], samples[1], values, lanes, len(signals)) == rounds,
+            "rounds.hex does not read back")
+    for index, (round_set, top) in enumerate(zip(signals, rounds)):
+        listed = {(peak.bin, peak.phase): peak.metric for peak in top}
+        for lane, phase, *_ in round_set:
+            metric = listed.get((case.bin & 63, phase), 0)
+            require(metric > STRONG_METRIC, f"round {index}: lane {lane} has metric {metric} in the list")
+    return {"top": [(peak.metric, peak.bin, peak.phase) for peak in rounds[0]],
+            "metrics": [peak.metric for top in rounds for peak in top]}
+
+
 def check(case, lanes, values, samples, blocks, sync_ends, expected):
     reception = receive(samples[0], samples[1], values, lanes, STROBE)
     top = reception.top
@@ -195,6 +261,14 @@ def check(case, lanes, values, samples, blocks, sync_ends, expected):
         require(abs(opened - boundary) <= 1, f"frame opened at sample {opened}, the sync word ends at {boundary}")
         if case.polarity:
             require(frame.polarity == case.polarity, f"polarity {frame.polarity}")
+    if case.sync_exact:
+        first = reception.frames[0].open_symbol
+        correlation = abs(sync_correlation(reception.symbols, first))
+        require(correlation == values["sync_threshold"],
+                f"sync correlation {correlation}, threshold {values['sync_threshold']}")
+        raised = dict(values, sync_threshold=correlation + 1)
+        frames = receive(samples[0], samples[1], raised, lanes, STROBE).frames
+        require(not frames or frames[0].open_symbol != first, "a threshold one higher opens the same frame")
 
     errors = sum(1 for soft, symbol in zip(received, transmitted) if soft * symbol <= 0)
     sent = b"".join(blocks)
@@ -231,14 +305,20 @@ def readme(lanes, rows):
         "A frame is a preamble of alternating symbols starting with +1, the sync word and its",
         f"blocks. In the tracking cases the sync word starts {LOCK_SYMBOLS} symbols after the tracker",
         "start, and one preamble symbol closes the transmission so that the last block symbol",
-        "is closed. The second frame of ``backpressure`` follows the first without a preamble,",
+        f"is closed (``lowsnr`` has {TAP_TAIL}, for a code change after the frame). The second frame",
+        "of ``backpressure`` follows the first without a preamble,",
         "because the tracker is locked by then. It carries one block while ``frame_blocks`` is 1,",
         "so it is still open when the samples end.",
         "",
         "The carrier phase at sample 0 is drawn for each case from a seeded generator, and",
         "``phase180`` adds 180 degrees to the phase of ``workload``. Tracking cases use",
         ", ".join(f"``{name}`` = {value}" for name, value in LOOP_GAINS.items()) + ",",
-        "except that ``lowsnr`` uses ``soft_shift`` = 5 for its weaker signal.",
+        "except that ``lowsnr`` uses ``soft_shift`` = 5 for its weaker signal. In every tracking",
+        "case but ``backpressure`` the sync threshold is then set equal to the correlation that",
+        "opens the frame, and the generator checks that one more would not open it there.",
+        "",
+        "Each buffer of ``rounds`` holds its own signals, and round r of that case runs on",
+        "samples 2048 r to 2048 r + 2047. ``rounds.hex`` holds the four records of every round.",
         "",
         "The tracker start count in ``info.hex`` takes a pass as 2048 + LANES + 7 edges",
         "(``pass_cycles``) and a round of n passes as (n - 1)(2047 + LANES) + ``pass_cycles``",
@@ -270,6 +350,7 @@ def readme(lanes, rows):
         "``samples.hex``  sample N on line N, {i[5:0], q[5:0]}",
         "``bytes.hex``    expected decoded bytes, empty for search-only cases",
         "``top.hex``      top0 to top3 after the first round, peak_t packing, 0 when not valid",
+        "``rounds.hex``   top0 to top3 of every round, ``rounds`` only",
         "``info.hex``     LANES, strobe interval, samples, bytes, drop_count, frame_count,",
         "                 tracker start count, passes a round",
         "================ ================================================================",
@@ -286,6 +367,12 @@ def describe(case, values, lanes, summary):
     signal = (f"SF {1 << case.sf_log2}, phase {case.phase}, {frequency / 1000:.3f} kHz "
               f"(bin {case.bin} {case.offset:+.3f}), carrier phase {carrier_phase(case):.2f} rad, "
               f"amplitude {case.amplitude}, noise {case.sigma}, taps {case.taps[0]} {case.taps[1]}")
+    if case.rounds:
+        count = round_count(lanes)
+        signal = (f"{ROUND_SIGNALS} unmodulated signals a buffer on lanes r, r + {count} and r + {2 * count} "
+                  f"of group {case.phase // lanes} in round r, amplitudes "
+                  f"{' '.join(map(str, ROUND_AMPLITUDES))} in turn, bin {case.bin} within 0.1 bin, "
+                  f"noise {case.sigma}, taps {case.taps[0]} {case.taps[1]}")
     passes = pass_list(values, lanes)
     groups = sorted({group for _, group in passes}, key=[group for _, group in passes].index)
     bins = sorted({bin_index for bin_index, _ in passes}, key=[b for b, _ in passes].index)
@@ -299,14 +386,55 @@ def describe(case, values, lanes, summary):
         result += (f", tracker from sample {summary['start']}, {summary['raw_errors']} raw symbol errors, "
                    f"{summary['wrong_bits']} decoded bits wrong, polarity "
                    + " ".join(f"{p:+d}" for p in summary["polarity"]))
+    if case.sync_exact:
+        result += f", sync threshold {values['sync_threshold']} equal to the sync correlation"
+    if case.tail > TAIL_SYMBOLS:
+        result += f", {case.tail} preamble symbols after the frame"
+    if case.rounds:
+        metrics = summary["metrics"]
+        result = (f"{summary['samples']} samples, {summary['rounds']} rounds, listed metrics "
+                  f"{min(metrics)} to {max(metrics)}, every lane's main peak above {STRONG_METRIC}")
     return [case.name, signal, search, result]
 
 
+def exact_sync_threshold(values, samples, lanes):
+    # the threshold is set to the correlation that opens the first frame, so one less must open it
+    reception = receive(samples[0], samples[1], values, lanes, STROBE)
+    require(reception.frames, "no frame at the default sync threshold")
+    correlation = abs(sync_correlation(reception.symbols, reception.frames[0].open_symbol))
+    require(correlation < 256, f"sync correlation {correlation} does not fit sync_threshold")
+    return dict(values, sync_threshold=correlation)
+
+
+def build_rounds(case, lanes, out):
+    values = case_configuration(case, lanes)
+    samples, signals = round_transmission(case, lanes)
+    rounds = search_rounds(samples[0], samples[1], values, lanes, len(signals))
+    passes = len(pass_list(values, lanes))
+    require(round_cycles(lanes, passes) < WINDOW * STROBE - 512, "a round outlasts the fill of the next buffer")
+    info = [lanes, STROBE, len(samples[0]), 0, 0, 0, UNPREDICTED, passes]
+    folder = out / case.name
+    write_case(folder, values, samples, b"", rounds[0], info)
+    (folder / "rounds.hex").write_text("".join(
+        f"{peak.record() if peak else 0:010x}\n" for top in rounds for peak in top + [None] * (4 - len(top))))
+
+    read_values, read_samples, _ = read_case(folder)
+    require(read_values == values, "config.hex does not read back")
+    summary = check_rounds(case, lanes, read_values, read_samples, signals, rounds)
+    summary["samples"] = len(samples[0])
+    summary["rounds"] = len(rounds)
+    return values, summary
+
+
 def build(case, lanes, out):
+    if case.rounds:
+        return build_rounds(case, lanes, out)
     values = case_configuration(case, lanes)
     blocks = payloads(case) if case.track else []
     samples, sync_ends = transmission(case, lanes, blocks)
     require(len(samples[0]) <= 1 << 19, "too many samples for the testbench")
+    if case.sync_exact:
+        values = exact_sync_threshold(values, samples, lanes)
 
     # a first run gives the expected output, which is written and then read back and checked
     reception = receive(samples[0], samples[1], values, lanes, STROBE)

@@ -122,6 +122,17 @@ def search_round(buffer_i, buffer_q, values, lanes):
     return top, passes
 
 
+def search_rounds(samples_i, samples_q, values, lanes, count):
+    # round r runs on the buffer of samples 2048 r to 2048 r + 2047, which holds while a round is
+    # shorter than the fill of the next buffer
+    rounds = []
+    for index in range(count):
+        buffer = slice(index * WINDOW, (index + 1) * WINDOW)
+        top, _ = search_round(samples_i[buffer], samples_q[buffer], values, lanes)
+        rounds.append(top)
+    return rounds
+
+
 def tracker_start(first_count, lanes, passes, strobe):
     acquisition = first_count + 2047 + round_cycles(lanes, passes) / strobe
     earliest = acquisition + HANDOVER_GAP
@@ -225,6 +236,11 @@ def track(samples_i, samples_q, start, first_count, peak, values):
             code_aid = aid(increment)
 
     return symbols, False
+
+
+def sync_correlation(symbols, index):
+    window = [0] * 32 + [symbol.soft for symbol in symbols[:index + 1]]
+    return sum(soft * weight for soft, weight in zip(window[-32:], sync_symbols()))
 
 
 def frame_sync(symbols, values, lost_lock):

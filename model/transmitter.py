@@ -51,3 +51,12 @@ def channel(symbols, start_symbol, sample_count, chips, spreading_factor, phase,
 
 def quantize(values):
     return np.clip(np.floor(values + 0.5), -32, 31).astype(np.int64)
+
+
+def spread_carrier(samples, chips, phase, amplitude, frequency, carrier_phase):
+    # an unmodulated code, unquantized and without noise, at the absolute sample counts given
+    n = np.asarray(samples, dtype=np.float64)
+    chip = np.floor((n - phase + 0.5) * (1.0 + frequency / CARRIER) / 2).astype(np.int64)
+    spread = 1 - 2 * chips[chip % CODE_CHIPS]
+    angle = carrier_phase + 2 * math.pi * frequency / SAMPLE_RATE * n
+    return amplitude * spread * np.cos(angle), amplitude * spread * np.sin(angle)

@@ -292,11 +292,25 @@ module dbb_tb;
     sender_busy = 1'b0;
   endtask
 
+  // noise_range 0 gives full-scale noise, n gives I and Q in -n to n - 1
+  int noise_range = 0;
+
+  function automatic logic [11:0] noise_sample();
+    logic [5:0] i;
+    logic [5:0] q;
+    if (noise_range == 0) begin
+      return 12'($urandom);
+    end
+    i = 6'($urandom_range(2 * noise_range - 1) - noise_range);
+    q = 6'($urandom_range(2 * noise_range - 1) - noise_range);
+    return {i, q};
+  endfunction
+
   task automatic send_noise();
     sender_busy = 1'b1;
     @(negedge clk);
     while (!sender_stop) begin
-      strobe_sample(12'($urandom));
+      strobe_sample(noise_sample());
       repeat (7) @(negedge clk);
     end
     sender_busy = 1'b0;
@@ -526,6 +540,50 @@ module dbb_tb;
     end
   endtask
 
+  // search_state in case runs, where search_en stays 1
+  bit state_watch = 1'b0;
+  bit seen_searching = 1'b0;
+  bit seen_tracking = 1'b0;
+
+  function automatic void watch_search_state();
+    if (!state_watch) begin
+      return;
+    end
+    case (status.search_state)
+      2'd1: begin
+        if (seen_tracking) begin
+          fail("search_state went back to 1 while the tracker holds the signal");
+        end
+        seen_searching = 1'b1;
+      end
+      2'd2: begin
+        if (!case_config.track_en) begin
+          fail("search_state 2 with track_en 0");
+        end
+        seen_tracking = 1'b1;
+      end
+      default: begin
+        fail($sformatf("search_state %0d while search_en is 1", status.search_state));
+      end
+    endcase
+  endfunction
+
+  function automatic void start_state_watch();
+    state_watch = 1'b1;
+    seen_searching = 1'b0;
+    seen_tracking = 1'b0;
+  endfunction
+
+  task automatic end_state_watch(string what);
+    if (!seen_searching) begin
+      fail({what, ": search_state never read 1 (searching)"});
+    end
+    if (case_config.track_en && !seen_tracking) begin
+      fail({what, ": search_state never read 2 (tracking)"});
+    end
+    state_watch = 1'b0;
+  endtask
+
   // pass polling for the first round, used while the ring is otherwise idle
   bit first_round_seen = 1'b0;
   bit poll_stop = 1'b0;
@@ -551,6 +609,7 @@ module dbb_tb;
     poll_busy = 1'b1;
     while (!poll_stop) begin
       read_status();
+      watch_search_state();
       judge_first_round(exact_top);
     end
     poll_busy = 1'b0;
@@ -581,7 +640,80 @@ module dbb_tb;
   endtask
 
   // decode runs
-  task automatic run_decode(string name, string twin, bit figures);
+  // a symbol period in clk cycles
+  function automatic int symbol_cycles();
+    return (1 << (case_config.sf_log2 < 4 ? 4 : int'(case_config.sf_log2))) * 2 * strobe;
+  endfunction
+
+  // after the frame, while the tail of the transmission still arrives, a new code_tap_b must
+  // make the tracker lose lock, because tracker fields are taken at symbol starts
+  localparam int LOSS_SYMBOLS = 120;
+
+  task automatic check_tap_change();
+    config_t changed;
+    realtime update_time;
+    int left;
+
+    changed = case_config;
+    changed.code_tap_b = (case_config.code_tap_b == 4'd8) ? 4'd9 : 4'd8;
+    read_status();
+    if (status.search_state != 2 || !status.locked) begin
+      fail($sformatf("before the tap change: search_state %0d locked %b", status.search_state, status.locked));
+    end
+    ring_write(changed);
+    update_time = now();
+    left = sample_total - 1 - last_strobe_index;
+    if (left < (LOSS_SYMBOLS + 16) * symbol_cycles() / strobe) begin
+      fail($sformatf("only %0d samples of the case are left after the tap change", left));
+    end
+    wait_landed(changed, "code_tap_b change while tracking");
+    while (status.search_state == 2 && now() < update_time + real'(LOSS_SYMBOLS * symbol_cycles()) * period) begin
+      read_status();
+    end
+    note($sformatf("code_tap_b %0d written, search_state %0d after %.0f symbols", changed.code_tap_b,
+                   status.search_state, (now() - update_time) / period / symbol_cycles()));
+    if (status.search_state != 1 || status.locked || status.frame_active) begin
+      fail($sformatf("%0d symbols after code_tap_b changed: search_state %0d locked %b frame_active %b",
+                     LOSS_SYMBOLS, status.search_state, status.locked, status.frame_active));
+    end
+  endtask
+
+  // a core reset while the decoder works through a block, then the whole case again
+  task automatic restart_mid_decode();
+    int taken;
+
+    wait (bytes_taken >= 8);
+    core_reset_assert();
+    sender_stop = 1'b1;
+    taken = bytes_taken;
+    expect_total = taken + byte_total;
+    for (int k = 0; k < byte_total; k++) begin
+      expect_bytes[taken + k] = case_bytes[k];
+      expect_compare[taken + k] = 1'b1;
+    end
+    note($sformatf("core reset after %0d bytes, the case is sent again", taken));
+    state_watch = 1'b0;
+    stop_polling();
+    core_reset_release();
+    wait (!sender_busy);
+    sender_stop = 1'b0;
+    wait_landed(case_config, "resend after a core reset during decoding");
+    read_status();
+    if (status.round_count != 0 || status.frame_count != 0 || status.locked || status.frame_active ||
+        status.search_state != 1) begin
+      fail($sformatf("status after core reset: round_count %0d frame_count %0d locked %b frame_active %b search_state %0d",
+                     status.round_count, status.frame_count, status.locked, status.frame_active,
+                     status.search_state));
+    end
+    start_state_watch();
+    first_round_seen = 1'b0;
+    start_case_samples(0, sample_total);
+    fork
+      poll_status(1'b1);
+    join_none
+  endtask
+
+  task automatic run_decode(string name, string twin, bit figures, bit tap_change, bit restart);
     load_case(name);
     if (byte_total == 0) begin
       fail({"case ", name, " expects no bytes"});
@@ -596,19 +728,27 @@ module dbb_tb;
       end
     end
     expect_case_bytes(byte_total);
-    start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
+    start_watchdog(((restart ? 2.0 : 1.0) * real'(sample_total) * strobe + 400000.0) * period);
     power_up();
     ring_write(case_config);
     wait_landed(case_config, "case configuration");
     ready_mode = 0;
     watch_case_gain();
+    start_state_watch();
     start_case_samples(0, sample_total);
     fork
       poll_status(1'b1);
     join_none
-    wait (!sender_busy);
+    if (restart) begin
+      restart_mid_decode();
+    end
     wait (bytes_taken >= expect_total);
     stop_polling();
+    end_state_watch(name);
+    if (tap_change) begin
+      check_tap_change();
+    end
+    wait (!sender_busy);
     if (!first_round_seen) begin
       fail("no round finished during the run");
     end
@@ -636,7 +776,7 @@ module dbb_tb;
   task automatic run_backpressure();
     int blocks;
     int frame_bytes;
-    int symbol_cycles;
+    int symbol_length;
     int hold_cycles;
     int lower;
     int upper;
@@ -654,14 +794,15 @@ module dbb_tb;
     for (int k = BLOCK_BYTES; k < frame_bytes; k++) begin
       expect_compare[k] = 1'b0;
     end
-    symbol_cycles = (1 << (case_config.sf_log2 < 4 ? 4 : int'(case_config.sf_log2))) * 2 * strobe;
-    hold_cycles = HOLD_SYMBOLS * symbol_cycles;
+    symbol_length = symbol_cycles();
+    hold_cycles = HOLD_SYMBOLS * symbol_length;
     start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
     power_up();
     ring_write(case_config);
     wait_landed(case_config, "case configuration");
     ready_mode = 0;
     watch_case_gain();
+    start_state_watch();
     start_case_samples(0, sample_total);
     fork
       poll_status(1'b1);
@@ -678,13 +819,14 @@ module dbb_tb;
     wait (!sender_busy);
     wait (bytes_taken >= expect_total);
     stop_polling();
+    end_state_watch("backpressure");
     quiet_tail();
     check_final_status("backpressure");
 
     // drops fall inside the read-out of the first block, which starts at most 4096 cycles before
     // its first byte and ends before its last byte, and a drop needs the 16-entry FIFO full
-    upper = int'(((byte_time[BLOCK_BYTES - 1] - hold_start) / period + 4096.0) / symbol_cycles) + 1 - 16;
-    lower = int'(((hold_end - hold_start) / period - 2800.0) / symbol_cycles) - 17;
+    upper = int'(((byte_time[BLOCK_BYTES - 1] - hold_start) / period + 4096.0) / symbol_length) + 1 - 16;
+    lower = int'(((hold_end - hold_start) / period - 2800.0) / symbol_length) - 17;
     note($sformatf("drop_count %0d, at most %0d, at least %0d once the read-out stalls", status.drop_count, upper, lower));
     if (int'(status.drop_count) > upper) begin
       fail($sformatf("drop_count %0d above %0d", status.drop_count, upper));
@@ -699,6 +841,48 @@ module dbb_tb;
         end
       end
     end
+    lose_lock_in_frame();
+  endtask
+
+  // the second frame is still open when the case ends, and noise then takes the lock away
+  task automatic lose_lock_in_frame();
+    realtime noise_start;
+    logic [7:0] frames;
+    logic [7:0] rounds;
+
+    read_status();
+    frames = status.frame_count;
+    rounds = status.round_count;
+    if (status.search_state != 2 || !status.locked || !status.frame_active) begin
+      fail($sformatf("at the end of the case: search_state %0d locked %b frame_active %b", status.search_state,
+                     status.locked, status.frame_active));
+    end
+
+    // noise of a few LSB, far below the search threshold
+    noise_range = 8;
+    start_noise();
+    noise_start = now();
+    while (status.search_state == 2 && now() < noise_start + real'(LOSS_SYMBOLS * symbol_cycles()) * period) begin
+      read_status();
+    end
+    note($sformatf("noise from %.1f ns, search_state %0d after %.0f symbols", noise_start, status.search_state,
+                   (now() - noise_start) / period / symbol_cycles()));
+    if (status.search_state != 1 || status.locked || status.frame_active || status.frame_aborts != 1 ||
+        status.frame_count != frames) begin
+      fail($sformatf("loss of lock in a frame: search_state %0d locked %b frame_active %b frame_aborts %0d frame_count %0d",
+                     status.search_state, status.locked, status.frame_active, status.frame_aborts, status.frame_count));
+    end
+
+    // the search starts again from capture
+    while (status.round_count == rounds && now() < noise_start + (3.0 * 2048.0 * strobe + 3.0 * pass_length * passes) * period) begin
+      read_status();
+    end
+    if (status.round_count != rounds + 8'd1 || status.top[0].valid) begin
+      fail($sformatf("after the loss of lock: round_count %0d (was %0d), top0 %s", status.round_count, rounds,
+                     peak_text(status.top[0])));
+    end
+    stop_sender();
+    noise_range = 0;
   endtask
 
   // search-only runs
@@ -710,8 +894,70 @@ module dbb_tb;
     ring_write(case_config);
     wait_landed(case_config, "case configuration");
     watch_case_gain();
+    start_state_watch();
     start_case_samples(0, sample_total);
     poll_until_round(1'b1);
+    end_state_watch("offbin");
+    stop_sender();
+    quiet_tail();
+  endtask
+
+  // one round a buffer, each round against its own model list
+  logic [39:0] round_file [0:255];
+
+  task automatic run_rounds();
+    int round_total;
+    int checked;
+    int polls;
+    int index;
+
+    load_case("rounds");
+    foreach (round_file[k]) round_file[k] = '1;
+    $readmemh("tests/cases/rounds/rounds.hex", round_file);
+    round_total = 0;
+    while (round_total < 64 && round_file[4 * round_total] !== '1) begin
+      round_total++;
+    end
+    if (round_total < 2) begin
+      fail($sformatf("case rounds holds %0d rounds", round_total));
+      finish_run();
+    end
+    expect_total = 0;
+    start_watchdog((real'(sample_total) * strobe + 200000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    watch_case_gain();
+    start_state_watch();
+    start_case_samples(0, sample_total);
+
+    checked = 0;
+    polls = 0;
+    while (checked < round_total && polls < 4000) begin
+      read_status();
+      watch_search_state();
+      polls++;
+      if (int'(status.round_count) == checked) begin
+        continue;
+      end
+      if (int'(status.round_count) != checked + 1) begin
+        fail($sformatf("round_count went from %0d to %0d between two reads", checked, status.round_count));
+      end
+      index = int'(status.round_count) - 1;
+      for (int r = 0; r < 4; r++) begin
+        if (status.top[r] !== round_file[4 * index + r][36:0]) begin
+          fail($sformatf("round %0d: top%0d is %s, model gives %s", index, r, peak_text(status.top[r]),
+                         peak_text(round_file[4 * index + r][36:0])));
+        end
+      end
+      check_pass_cycles($sformatf("round %0d", index));
+      checked = int'(status.round_count);
+    end
+    note($sformatf("%0d of %0d rounds checked against the model", checked, round_total));
+    if (checked != round_total) begin
+      fail($sformatf("only %0d of %0d rounds seen", checked, round_total));
+    end
+    end_state_watch("rounds");
     stop_sender();
     quiet_tail();
   endtask
@@ -721,6 +967,7 @@ module dbb_tb;
     polls = 0;
     while (!first_round_seen) begin
       read_status();
+      watch_search_state();
       judge_first_round(exact_top);
       polls++;
       if (polls > 4000) begin
@@ -784,6 +1031,7 @@ module dbb_tb;
     power_up();
     ring_write(case_config);
     wait_landed(case_config, "case configuration");
+    start_state_watch();
     start_case_samples(0, sample_total);
     ring_align();
     ring_load(ring_word_t'(raised));
@@ -797,6 +1045,7 @@ module dbb_tb;
     ring_update_now();
     note($sformatf("threshold raised to %0d, aimed at %.1f ns", raised.threshold, land_time));
     poll_until_round(1'b0);
+    end_state_watch("threshold");
     if (ring_config() !== raised) begin
       fail("raised threshold not read back");
     end
@@ -937,6 +1186,40 @@ module dbb_tb;
     repeat (3) @(negedge clk);
     core_reset_release();
     first_strobe_check("short core reset");
+    search_after_reset();
+  endtask
+
+  // the configuration is at reset values until the ring resends it, so a strobe right after a core
+  // reset cannot start a capture at sample 0 and the first round runs on samples 2048 to 4095
+  task automatic search_after_reset();
+    config_t value;
+
+    value = CONFIG_RESET;
+    value.search_en = 1'b1;
+    ring_write(value);
+    wait_landed(value, "search configuration");
+    core_reset_assert();
+    repeat (3) @(negedge clk);
+    core_reset_release();
+    @(negedge clk);
+    @(negedge clk);
+    for (int n = 0; n < 4000; n++) begin
+      strobe_sample(12'd0);
+      repeat (7) @(negedge clk);
+    end
+    read_status();
+    if (status.round_count != 0 || status.search_state != 1) begin
+      fail($sformatf("4000 samples after a core reset: round_count %0d search_state %0d, a capture started before the configuration was resent",
+                     status.round_count, status.search_state));
+    end
+    for (int n = 0; n < 600; n++) begin
+      strobe_sample(12'd0);
+      repeat (7) @(negedge clk);
+    end
+    read_status();
+    if (status.round_count != 1) begin
+      fail($sformatf("4600 samples after a core reset: round_count %0d, expected 1", status.round_count));
+    end
   endtask
 
   // updates while the core is held in reset, then a core reset alone
@@ -995,6 +1278,121 @@ module dbb_tb;
       fail($sformatf("agc_gain %0d after a core reset alone, the resent agc_init is 24", agc_gain));
     end
     stop_sender();
+    agc_sequence(third);
+  endtask
+
+  // gain loop against the rule of the specification, window by window
+  function automatic int sample_level(logic [11:0] value);
+    int i;
+    int q;
+    i = $signed(value[11:6]);
+    q = $signed(value[5:0]);
+    i = (i < 0) ? -i : i;
+    q = (q < 0) ? -q : q;
+    return (i > q) ? i : q;
+  endfunction
+
+  function automatic logic [5:0] agc_rule(logic [5:0] gain, config_t value, int high, int mid);
+    if (!value.agc_en) begin
+      return value.agc_init;
+    end
+    if (high > int'(value.agc_high)) begin
+      return (gain == 6'd0) ? 6'd0 : gain - 6'd1;
+    end
+    if (mid < int'(value.agc_low)) begin
+      return (gain == 6'd63) ? 6'd63 : gain + 6'd1;
+    end
+    return gain;
+  endfunction
+
+  logic [11:0] loud_samples [6] = '{{6'd24, 6'd0}, {-6'd24, 6'd3}, {6'd5, 6'd24}, {6'd0, -6'd24},
+                                     {6'd31, -6'd32}, {-6'd32, 6'd31}};
+  logic [11:0] middle_samples [6] = '{{6'd12, 6'd0}, {-6'd12, -6'd11}, {6'd0, 6'd12}, {6'd11, -6'd12},
+                                       {6'd23, 6'd23}, {-6'd23, 6'd0}};
+  logic [11:0] quiet_samples [6] = '{{6'd11, 6'd0}, {-6'd11, 6'd11}, {6'd0, -6'd11}, {6'd0, 6'd0},
+                                      {6'd7, -6'd9}, {-6'd11, -6'd11}};
+
+  // loud and middle samples are spread over the window by stepping 7 places at a time
+  task automatic agc_window(int loud, int middle, config_t value, inout logic [5:0] gain);
+    int high;
+    int mid;
+    int place;
+    logic [11:0] sample;
+    logic [5:0] expected;
+
+    high = 0;
+    mid = 0;
+    @(negedge clk);
+    for (int n = 0; n < WINDOW; n++) begin
+      place = (n * 7) % WINDOW;
+      if (place < loud) begin
+        sample = loud_samples[n % 6];
+      end else if (place < loud + middle) begin
+        sample = middle_samples[n % 6];
+      end else begin
+        sample = quiet_samples[n % 6];
+      end
+      high += (sample_level(sample) >= 24) ? 1 : 0;
+      mid += (sample_level(sample) >= 12) ? 1 : 0;
+      if (n == WINDOW - 1 && agc_gain !== gain) begin
+        fail($sformatf("agc_gain %0d inside a window, expected %0d", agc_gain, gain));
+      end
+      strobe_sample(sample);
+      repeat (7) @(negedge clk);
+    end
+    expected = agc_rule(gain, value, high, mid);
+    repeat (8) @(negedge clk);
+    if (agc_gain !== expected) begin
+      fail($sformatf("agc_gain %0d after a window of %0d high and %0d mid samples from %0d (agc_en %b high %0d low %0d), expected %0d",
+                     agc_gain, high, mid, gain, value.agc_en, value.agc_high, value.agc_low, expected));
+    end
+    gain = expected;
+  endtask
+
+  task automatic agc_sequence(config_t resent);
+    config_t value;
+    logic [5:0] gain;
+
+    // a core reset puts the window count at 0
+    core_reset_assert();
+    repeat (3) @(negedge clk);
+    core_reset_release();
+    wait_landed(resent, "resend before the gain sequence");
+    gain = 6'd32;
+    agc_window(0, 0, resent, gain);
+
+    // down to the lower limit and up again
+    value = resent;
+    value.agc_init = 6'd2;
+    ring_write(value);
+    wait_landed(value, "agc_init 2");
+    agc_window(0, 0, value, gain);
+    value.agc_en = 1'b1;
+    value.agc_high = 8'd8;
+    value.agc_low = 8'd16;
+    ring_write(value);
+    wait_landed(value, "gain loop on");
+    agc_window(9, 0, value, gain);
+    agc_window(9, 0, value, gain);
+    agc_window(9, 0, value, gain);
+    agc_window(8, 8, value, gain);
+    agc_window(0, 15, value, gain);
+    agc_window(0, 16, value, gain);
+    agc_window(9, 0, value, gain);
+
+    // up to the upper limit
+    value.agc_en = 1'b0;
+    value.agc_init = 6'd62;
+    ring_write(value);
+    wait_landed(value, "agc_init 62");
+    agc_window(0, 0, value, gain);
+    value.agc_en = 1'b1;
+    ring_write(value);
+    wait_landed(value, "gain loop on at 62");
+    agc_window(0, 0, value, gain);
+    agc_window(0, 0, value, gain);
+    agc_window(9, 0, value, gain);
+    note($sformatf("gain sequence ends at %0d", gain));
   endtask
 
   // core reset in the middle of a frame while a byte is offered
@@ -1201,13 +1599,14 @@ module dbb_tb;
     end
     note($sformatf("clk period %.3f ns", period));
     case (test_name)
-      "workload": run_decode("workload", "", 1'b1);
-      "phase180": run_decode("phase180", "workload", 1'b0);
-      "lowsnr": run_decode("lowsnr", "", 1'b0);
-      "zeros": run_decode("zeros", "", 1'b0);
+      "workload": run_decode("workload", "", 1'b1, 1'b0, 1'b0);
+      "phase180": run_decode("phase180", "workload", 1'b0, 1'b0, 1'b1);
+      "lowsnr": run_decode("lowsnr", "", 1'b0, 1'b1, 1'b0);
+      "zeros": run_decode("zeros", "", 1'b0, 1'b0, 1'b0);
       "backpressure": run_backpressure();
       "offbin": run_offbin();
       "threshold": run_threshold();
+      "rounds": run_rounds();
       "core_reset": run_core_reset();
       "frame_reset": run_frame_reset();
       "ring_reset": run_ring_reset();
