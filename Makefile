@@ -12,6 +12,9 @@ SDC := constraints/func.sdc constraints/shift.sdc
 RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
 LANES ?=
 export LANES
+PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+PDK_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+SRAM_GDS := $(foreach macro,256x48 256x64 256x32,$(PDK_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
 
 # runs a tool with its log in build/dbb/logs, and records the elapsed time
 define run
@@ -22,7 +25,8 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(B)/logs/$(1).time
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place ci ci-place ci-flow check-floorplan test-check-floorplan times clean
+.PHONY: all kit synth floorplan pdn global_place place scan cts global_route route gds eco views signoff \
+	ci ci-place ci-flow check-floorplan test-check-floorplan check-scan check-scan-routed test-check-scan test-stream-gds times clean
 
 all: place
 
@@ -41,6 +45,13 @@ floorplan: $(B)/reports/2_floorplan.txt
 pdn: $(B)/reports/3_pdn.txt
 global_place: $(B)/reports/4_1_place_gp.txt
 place: $(B)/reports/4_place.txt
+scan: $(B)/reports/5_1_scan.txt check-scan
+cts: $(B)/reports/5_2_cts.txt $(B)/reports/5_2_cts.clock.txt
+global_route: $(B)/reports/6_1_grt.txt
+route: $(B)/reports/6_2_drt.txt
+eco: $(B)/reports/6_4_eco.txt $(B)/reports/6_final.clock.txt
+gds: $(B)/6_final.gds
+views: $(addprefix $(B)/views/,dbb.gds dbb_slow.lib dbb_typ.lib dbb_fast.lib)
 
 $(KIT): flow/tech_setup.py $(wildcard rtl/sram_*.sv)
 	$(call run,0_kit,python3 flow/tech_setup.py --out build/kit)
@@ -64,6 +75,43 @@ $(B)/4_1_place_gp.odb: $(B)/3_pdn.odb flow/global_place.tcl $(SDC)
 $(B)/4_place.odb: $(B)/4_1_place_gp.odb flow/place.tcl $(SDC)
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
+$(B)/5_1_scan.odb: $(B)/4_place.odb flow/scan.tcl $(SDC)
+	$(call run,5_1_scan,$(OPENROAD) flow/scan.tcl)
+
+$(B)/5_2_cts.odb: $(B)/5_1_scan.odb flow/cts.tcl $(SDC)
+	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
+
+$(B)/6_1_grt.odb: $(B)/5_2_cts.odb flow/global_route.tcl $(SDC)
+	$(call run,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+# the router runs on 8 threads, the other stages on 4
+$(B)/6_2_drt.odb: $(B)/6_1_grt.odb flow/detail_route.tcl
+	$(call run,6_2_drt,$(OPENROAD) flow/detail_route.tcl)
+
+
+STREAM := python3 flow/stream_gds.py --map $(PLATFORM)/sg13g2.map --gds $(PDK_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+
+$(B)/6_final.gds: $(B)/6_final.def flow/stream_gds.py $(KIT)
+	$(call run,6_3_gds,$(STREAM) --def $(B)/6_final.def --out $@)
+
+# the last repairs on the routed database, which also give the final database
+$(B)/6_4_eco.odb: $(B)/6_2_drt.odb flow/eco.tcl $(SDC)
+	$(call run,6_4_eco,$(OPENROAD) flow/eco.tcl)
+
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v: $(B)/6_4_eco.odb
+
+# hand-off views, one session for each corner, the typical one also writing the
+# abstract, the netlist and the SDC
+$(B)/views/dbb_%.lib: $(B)/6_final.odb flow/views.tcl $(SDC)
+	$(call run,views_$*,CORNERS=$* $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dbb.gds: $(B)/6_final.gds
+	@mkdir -p $(B)/views
+	cp $< $@
+
+signoff: route gds eco views check-scan-routed
+	signoff run signoff/dbb.toml
+
 # stage reports, one session for each mode
 $(B)/reports/%.func.txt: $(B)/%.odb flow/report.tcl $(SDC)
 	$(call run,$*_report_func,STAGE=$* MODE=func $(OPENROAD) flow/report.tcl)
@@ -73,6 +121,17 @@ $(B)/reports/%.shift.txt: $(B)/%.odb flow/report.tcl $(SDC)
 
 $(B)/reports/%.txt: $(B)/reports/%.func.txt $(B)/reports/%.shift.txt
 	cat $(B)/reports/$*.notes.txt $^ > $@
+	@cat $@
+
+# clock arrivals, one session for each corner
+$(B)/reports/%.clock.slow.txt: $(B)/%.odb flow/clock_report.tcl $(SDC)
+	$(call run,$*_clock_slow,STAGE=$* CORNERS=slow $(OPENROAD) flow/clock_report.tcl)
+
+$(B)/reports/%.clock.typ.txt: $(B)/%.odb flow/clock_report.tcl $(SDC)
+	$(call run,$*_clock_typ,STAGE=$* CORNERS=typ $(OPENROAD) flow/clock_report.tcl)
+
+$(B)/reports/%.clock.txt: $(B)/reports/%.clock.slow.txt $(B)/reports/%.clock.typ.txt
+	cat $^ > $@
 	@cat $@
 
 check-floorplan: $(B)/4_1_place_gp.odb $(B)/reports/2_floorplan.txt
@@ -88,8 +147,38 @@ test-check-floorplan: $(KIT)
 	@grep -q "rx_valid" $(B)/logs/wrong_pin_side.log
 	@echo "check_floorplan rejected tests/cases/floorplan_wrong_pin_side.def as expected"
 
+check-scan: $(B)/5_1_scan.odb
+	python3 flow/check_scan.py --def $(B)/5_1_scan.def --chains $(B)/reports/scan_chains.txt
+
+# the chains again on the routed netlist, through the hold buffers and the clock tree
+check-scan-routed: $(B)/6_final.def
+	python3 flow/check_scan.py --def $(B)/6_final.def --chains $(B)/reports/scan_chains.txt
+
+# the check must reject a chain whose last two flops are listed in the wrong order
+test-check-scan: $(B)/5_1_scan.odb
+	@mkdir -p $(B)/logs
+	awk 'NR == 1 {last = $$NF; $$NF = $$(NF - 1); $$(NF - 1) = last} {print}' $(B)/reports/scan_chains.txt > $(B)/logs/scan_chains_swapped.txt
+	@if python3 flow/check_scan.py --def $(B)/5_1_scan.def --chains $(B)/logs/scan_chains_swapped.txt \
+		> $(B)/logs/scan_chains_swapped.log 2>&1; then \
+		echo "check_scan passed a chain listed out of order"; exit 1; fi
+	@grep -q "SCD is fed from" $(B)/logs/scan_chains_swapped.log
+	@echo "check_scan rejected a chain listed out of order as expected"
+
+# the stream must fail when KLayout drops a via that no LEF defines
+test-stream-gds: $(B)/6_final.def $(KIT)
+	@mkdir -p $(B)/logs
+	awk '/^NETS/ {nets = 1} nets && !done && / Via1_XY$$/ {sub(/ Via1_XY$$/, " Via1_UNDEFINED"); done = 1} {print}' \
+		$(B)/6_final.def > $(B)/logs/undefined_via.def
+	@if $(STREAM) --def $(B)/logs/undefined_via.def --out $(B)/logs/undefined_via.gds > $(B)/logs/undefined_via.log 2>&1; then \
+		echo "stream_gds passed a layout that lost a via"; exit 1; fi
+	@grep -q "vias in the GDS against" $(B)/logs/undefined_via.log
+	@echo "stream_gds rejected a layout that lost a via as expected"
+
 times:
 	@cat $(B)/logs/*.time
 
 clean:
 	rm -rf build/dbb build/kit
+
+# the project's own sign-off scripts
+include checks/checks.mk

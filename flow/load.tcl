@@ -1,8 +1,13 @@
 set_thread_count 4
 source build/kit/kit.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
+# views and clock reports load one corner at a time through CORNERS
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach lib $kit_libs($corner) {
     read_liberty -corner $corner $lib
   }

@@ -3,21 +3,39 @@ source flow/load.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db build/dbb/$stage.odb
+set block [ord::get_db_block]
+set ::clock_tree_built [expr {[$block findInst clock_root] ne "NULL"}]
 read_constraints $mode
 
-set block [ord::get_db_block]
 set placed_cells 0
 foreach inst [$block getInsts] {
   incr placed_cells [$inst isPlaced]
 }
 set placed [expr {$placed_cells > [llength [$block getInsts]] / 2}]
-if {$placed} {
+set routed 0
+set guided 0
+foreach net [lrange [$block getNets] 0 999] {
+  set routed [expr {$routed || [$net getWire] ne "NULL"}]
+  set guided [expr {$guided || [llength [$net getGuides]] > 0}]
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set parasitics "extracted parasitics"
+} elseif {$guided} {
+  source build/kit/rc.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
+} elseif {$placed} {
   source build/kit/rc.tcl
   estimate_parasitics -placement
+  set parasitics "placement parasitics"
+} else {
+  set parasitics "no wires"
 }
 
 set stream [open build/dbb/reports/$stage.$mode.txt w]
-puts $stream "mode $mode, [expr {$placed ? {placement parasitics} : {no wires}}]"
+puts $stream "mode $mode, $parasitics[expr {$::clock_tree_built ? {, propagated clocks} : {}}]"
 
 # size
 if {$mode eq "func"} {
@@ -91,7 +109,8 @@ if {$mode eq "func" && $placed && [file exists build/dbb/lanes.txt]} {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       lassign [$inst getLocation] x y
-      if {![$master isBlock] && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      if {![$master isBlock] && ![string match sg13g2_fill_* [$master getName]] \
+          && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
         set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
       }
     }

@@ -1,0 +1,62 @@
+source flow/load.tcl
+read_db build/dbb/5_2_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+source build/kit/rc.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_kit_dont_use
+set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer
+set block [ord::get_db_block]
+
+# Capacity held back on each layer. Metal2 keeps the most room free for pin access,
+# which roughly halves detailed routing against a flat adjustment.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$kit_max_routing_layer 0.15
+
+utl::redirectStringBegin
+global_route -congestion_report_file build/dbb/reports/6_1_grt.congestion.rpt -verbose
+set route_log [utl::redirectStringEnd]
+puts $route_log
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Global-route parasitics read up to 0.8 ns worse than placement on the NCO and
+# tracker datapaths, so setup is repaired here with the routes, as well as slew.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Buffering is left out here. It strung dozens of rebuffer cells on the NCO carry
+# chain and then failed on it, and removing them again crashed the router.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+repair_timing -hold -hold_margin 0.03
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> usage \
+    horizontal vertical overflow]} {
+  utl::error FLW 40 "no congestion summary in the global route log"
+}
+set stream [open build/dbb/reports/6_1_grt.notes.txt w]
+puts $stream "stage 6_1_grt"
+puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
+puts $stream "expected setup change before sign-off: +0.3 ns, global-route parasitics read pessimistic against extraction"
+close $stream
+
+write_guides build/dbb/6_1_grt.guide
+write_db build/dbb/6_1_grt.odb
