@@ -29,3 +29,13 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - not run
      - 66,375
      - 2,554,423
+   * - `02 <02_first_route.rst>`_
+     - 12a1fb9
+     - detailed route, GDS, whole sign-off (DRC not finished)
+     - -0.331 (extracted)
+     - -1.357
+     - met (sign-off)
+     - 0
+     - 0 router markers; DRC deck not finished
+     - 67,945
+     - 2,554,423
