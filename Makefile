@@ -95,10 +95,8 @@ $(B)/6_final.gds: $(B)/6_final.def flow/stream_gds.py $(KIT)
 	$(call run,6_3_gds,$(STREAM) --def $(B)/6_final.def --out $@)
 
 # the last repairs on the routed database, which also give the final database
-$(B)/6_4_eco.odb: $(B)/6_2_drt.odb flow/eco.tcl $(SDC)
+$(B)/6_4_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/6_2_drt.odb flow/eco.tcl flow/parasitics.tcl $(SDC)
 	$(call run,6_4_eco,$(OPENROAD) flow/eco.tcl)
-
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v: $(B)/6_4_eco.odb
 
 # hand-off views, one session for each corner, the typical one also writing the
 # abstract, the netlist and the SDC

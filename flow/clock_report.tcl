@@ -11,8 +11,8 @@ foreach net [lrange [$block getNets] 0 999] {
   set routed [expr {$routed || [$net getWire] ne "NULL"}]
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  source flow/parasitics.tcl
+  read_routed_parasitics build/dbb/logs/$stage.clock.spef
 } else {
   source build/kit/rc.tcl
   estimate_parasitics -placement

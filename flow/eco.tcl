@@ -8,7 +8,7 @@ source build/kit/rc.tcl
 set_kit_dont_use
 set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer
 set block [ord::get_db_block]
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source flow/parasitics.tcl
 
 # A net named like an instance is read from SPEF as that instance and loses its
 # parasitics, and insert_buffer gives both the same name, so such nets are renamed.
@@ -21,8 +21,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from instances"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
+read_routed_parasitics build/dbb/logs/6_4_eco.before.spef
 
 proc worst_slacks {} {
   set slacks {}
@@ -33,16 +32,42 @@ proc worst_slacks {} {
   return $slacks
 }
 
+# drivers of pins over their slew or capacitance limit
+proc overloaded_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
 set before [worst_slacks]
 set setup_wns [tcl::mathfunc::min [lindex $before 0] [lindex $before 2]]
 set hold_wns [tcl::mathfunc::min [lindex $before 1] [lindex $before 3]]
-puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns with extracted parasitics" $setup_wns $hold_wns]
+set overloaded [overloaded_drivers]
+puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns with extracted parasitics, %d overloaded drivers" \
+  $setup_wns $hold_wns [llength $overloaded]]
 
+# Setup, slew and capacitance are mended by sizing and pin swaps alone, which add no
+# net, so every net keeps the guides of its first route. Buffering missed pins in the old routes (RSZ-0074)
+# and buffer removal crashed in the router's pin grid.
 set changed 0
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || [llength $overloaded]} {
   remove_fillers
 
-  # only new and resized cells may move
+  # only resized cells may move
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -51,37 +76,49 @@ if {$setup_wns < 0 || $hold_wns < 0} {
     }
   }
 
+  # without an open global route, resizing crashes in the router's callback
   global_route -start_incremental
-  if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
-  }
-  if {$hold_wns < 0} {
-    repair_timing -hold -hold_margin 0.03
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
+  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+  # each overloaded driver one drive strength up
+  foreach name $overloaded {
+    set cell [get_cells $name]
+    set lib_cell [get_property $cell ref_name]
+    if {[regexp {^(.*_)(\d+)$} $lib_cell -> base strength]} {
+      foreach larger {2 4 8 16} {
+        if {$larger > $strength && [llength [get_lib_cells -quiet */$base$larger]]} {
+          replace_cell $cell $base$larger
+          break
+        }
+      }
     }
   }
-
+  set resized {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr changed
+      lappend resized $inst
+      $inst setPlacementStatus PLACED
     }
   }
-  global_route -end_incremental
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set changed [llength $resized]
 
-  # A second detailed route on the old wires stops with DRT-1010 on diagonal stubs at
-  # the SRAM pins once the global route has run incrementally, so every signal wire
-  # is taken up and the whole block is routed again from its guides.
+  # Once the global route has been opened, the old wires carry diagonal stubs at the
+  # SRAM pins that stop the router (DRT-1010), so every signal wire is taken up and
+  # the block is routed again from its guides.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1
+
   # antennas, as after the first route
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -90,7 +127,7 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   filler_placement $kit_fill_cells
   global_connect
   check_placement -verbose
-  extract_parasitics -ext_model_file $rules
+  read_routed_parasitics build/dbb/logs/6_4_eco.after.spef
 }
 
 set after [worst_slacks]
@@ -98,7 +135,7 @@ set stream [open build/dbb/reports/6_4_eco.notes.txt w]
 puts $stream "stage 6_4_eco"
 puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
-puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells added or resized" \
+puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells resized" \
   [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed]
 puts $stream "expected setup change before sign-off: 0.0 ns, sign-off extracts the same wires"
 close $stream

@@ -19,8 +19,8 @@ foreach net [lrange [$block getNets] 0 999] {
   set guided [expr {$guided || [llength [$net getGuides]] > 0}]
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  source flow/parasitics.tcl
+  read_routed_parasitics build/dbb/logs/$stage.$mode.spef
   set parasitics "extracted parasitics"
 } elseif {$guided} {
   source build/kit/rc.tcl

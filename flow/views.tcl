@@ -16,20 +16,10 @@ puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_ce
 close $stream
 read_sdc $views/dbb.$corner.model.sdc
 
-# The kit's extraction rules are nominal, so slow and fast take 12% more and less
-# capacitance, as sign-off does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/dbb.$corner.nominal.spef
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-set stream [open $views/dbb.$corner.nominal.spef]
-set text [read $stream]
-close $stream
-file delete $views/dbb.$corner.nominal.spef
-set stream [open $views/dbb_$corner.spef w]
-puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
-close $stream
-read_spef $views/dbb_$corner.spef
+source flow/parasitics.tcl
+read_routed_parasitics $views/dbb.spef
+file rename -force $views/dbb.spef.$corner $views/dbb_$corner.spef
+file delete $views/dbb.spef
 
 write_timing_model -scene $corner -library_name dbb_$corner -cell_name dbb $views/dbb_$corner.lib
 
