@@ -93,6 +93,10 @@ this database.
 Not checked
 -----------
 
-DRC had not finished when this record was written. The clock tree is the
+DRC had not finished when this record was written, 110 minutes into the run.
+Of the deck's parts, the report databases of the front end, the back end,
+the wells and five of the six parts of the extra rules had been written, each
+with no marker. The sixth part of the extra rules was still running, so DRC
+has no verdict from this run. The clock tree is the
 project's own trunk and spine, but the lanes still sit in the west half of the
 band, as in run 01.

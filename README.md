@@ -41,7 +41,7 @@ come from run 01 (placement) and run 02 (routed layout) as the rows say.
 | stage margins | post-route WNS within each stage's margin | no stated margin held (run 02) | open |
 | register skew | 150 ps at typical (plan) | 267 ps (run 02) | open |
 | SRAM clock lead | 0.8 to 1.2 ns at slow | 0.96 to 1.08 ns (run 02) | met |
-| DRC, LVS | kit decks, no waiver | LVS passes (12 of 12); DRC not finished in run 02 | open |
+| DRC, LVS | kit decks, no waiver | LVS passes (12 of 12); DRC not finished in run 02 (8 of its 9 parts written with no marker) | open |
 | bench, gate level | self-checking, sustained workload | 12 runs pass; gatesim 24 of 24 (run 02) | met |
 | coverage | 90% lines and branches | passes (3 of 3) | met |
 | equivalence | netlist to RTL | equiv 6 of 6, rtl 6 of 6 (run 02) | met |
