@@ -61,8 +61,8 @@ puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns with extracted parasitics
   $setup_wns $hold_wns [llength $overloaded]]
 
 # Setup, slew and capacitance are mended by sizing and pin swaps alone, which add no
-# net, so every net keeps the guides of its first route. Buffering missed pins in the old routes (RSZ-0074)
-# and buffer removal crashed in the router's pin grid.
+# net, so every net keeps the guides of its first route. Buffering missed pins in the
+# old routes (RSZ-0074) and buffer removal crashed in the router's pin grid.
 set changed 0
 if {$setup_wns < 0 || [llength $overloaded]} {
   remove_fillers
@@ -108,10 +108,12 @@ if {$setup_wns < 0 || [llength $overloaded]} {
     }
   }
   set changed [llength $resized]
+  global_route -end_incremental
 
-  # Once the global route has been opened, the old wires carry diagonal stubs at the
-  # SRAM pins that stop the router (DRT-1010), so every signal wire is taken up and
-  # the block is routed again from its guides.
+  # After the incremental global route the old wires carry diagonal stubs at the SRAM
+  # pins that stop the router (DRT-1010), so every signal wire is taken up and the
+  # block is routed again from its guides. Left open, the global route made the
+  # antenna round reroute the whole block against the old wires.
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

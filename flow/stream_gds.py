@@ -63,12 +63,31 @@ for cell in result.each_cell():
 
 # Every via that the DEF places, defined or not, must come out as a via instance in
 # the top cell.
+def count_vias(body):
+    # every name after a routing point is a via, several of them for a stack
+    count = 0
+    after_point = False
+    skip_next = False
+    for match in re.finditer(r"[()]|[^\s()]+", body):
+        token = match.group()
+        if token == ")":
+            after_point = True
+        elif token in ("(", ";", "+", "NEW"):
+            after_point = False
+        elif skip_next:
+            skip_next = False
+        elif token == "MASK":
+            skip_next = True
+        elif after_point and token not in ("RECT", "VIRTUAL") and not re.fullmatch(r"-?\d+", token):
+            count += 1
+    return count
+
+
 def_text = Path(args.def_file).read_text()
-keywords = {"NEW", "MASK", "RECT", "VIRTUAL"}
 expected = {}
 for section in ("SPECIALNETS", "NETS"):
     body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", def_text, re.M | re.S).group(1)
-    expected[section] = sum(1 for name in re.findall(r"\)\s+([^\s()+;*]+)", body) if name not in keywords)
+    expected[section] = count_vias(body)
 placed_vias = sum(1 for instance in result.top_cell().each_inst()
                   if result.cell(instance.cell_index).name.startswith("VIA_"))
 if placed_vias != sum(expected.values()):

@@ -100,3 +100,17 @@ with no marker. The sixth part of the extra rules was still running, so DRC
 has no verdict from this run. The clock tree is the
 project's own trunk and spine, but the lanes still sit in the west half of the
 band, as in run 01.
+
+After the ECO
+-------------
+
+The ECO stage then sized 6 cells and swapped pins on 3, which cleared the
+``sample_valid`` paths, and rerouted every signal net from its guides (0
+markers, 2 antenna nets mended by diodes). A second sign-off run on that
+database had reported, when this record was last written: setup -0.107 ns at
+one endpoint (``u_tracker.symbol_log2[2]`` to ``u_tracker.chip_late``), slew
+0.618 and 0.600 ns at two ``cap_a1`` data inputs, and 65.1 fF of 64 fF at
+``surv0`` ``A_DOUT[1]``. Its DRC, LVS, power, IR, routing, gate-level,
+mutant and RTL checks had not reported, so run 02's figures above stand as
+the whole run. The full reroute takes about 40 minutes and moves small misses,
+so the next ECO should reroute only the nets it touches.
