@@ -152,12 +152,14 @@ case                                             outcome
 ``ring_update`` while a transfer is open          held pending; the last update wins, and it is sent when
                                                  the open transfer ends
 ``ring_update`` while the core is in reset        held; sent when the core leaves reset
-core reset ends                                  the ring sends the configuration register again
+core reset ends, however short                   the ring sends the configuration register again
 ring reset alone                                 the core keeps its configuration; the ring reads reset
                                                  values until the next update
 configuration arrives during a round             pass list fields take effect at the next round start,
                                                  the others at the next pass start
-configuration arrives while tracking             tracker fields take effect at the next symbol start
+configuration arrives while tracking             loop fields and code taps take effect at the next
+                                                 interval start, ``sf_log2`` and ``soft_shift`` at the
+                                                 next tracker start
 capture and replay on a buffer                   never together: a buffer is filling or full
 ACS writes and traceback on a survivor bank      never together: ACS stops during traceback
 symbol writes and read-out on the interleaver    never together: symbols wait in the FIFO during read-out

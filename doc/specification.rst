@@ -55,9 +55,11 @@ of the round are kept. When a round ends with a result above the threshold,
 the tracker takes over the live samples at that code phase and bin.
 
 The tracker despreads the live samples with early, prompt and late code,
-closes a code DLL and a Costas carrier loop once per symbol, and turns prompt
-I into one 4-bit soft symbol per symbol. The frame synchronizer finds the sync
-word, fixes the carrier polarity, and marks the block start. The deinterleaver
+closes a code DLL and a Costas carrier loop once every 256 chips or once a
+symbol, whichever is shorter, and sums prompt I over each symbol, or over each
+code period when a symbol is longer than one. The frame synchronizer turns
+these sums into 4-bit soft symbols, finds the sync word, fixes the symbol grid
+and the carrier polarity, and marks the block start. The deinterleaver
 collects one block of 2,048 soft symbols, and the Viterbi decoder turns it into
 127 bytes, which leave on ``byte_data``.
 
@@ -116,7 +118,8 @@ carries, at window sample n (0 to 2,047), the template value T[(n - p) mod
 2048]. Its symbols are SF chips long, BPSK, with symbol bit 0 sent as +1 and
 symbol bit 1 as -1. For SF up to 1,024 a symbol starts at every code chip
 whose index is a multiple of SF. For SF above 1,024 a symbol spans SF/1,024
-code periods, each starting at chip 0.
+code periods, each starting at chip 0, and its first period can be any one
+of the code periods that the receiver sees.
 
 Capture and buffers
 -------------------
@@ -270,7 +273,11 @@ Handover
 
 A round whose entry ``top0`` is valid is an acquisition. With ``track_en`` at
 1 the search then stops, the bank's clock gate closes, and the tracker starts
-from ``top0`` (bin b, phase p) and the buffer's first sample count N0. With
+from ``top0`` (bin b, phase p) and the first sample count N0 of the buffer
+that the round searched. The top-four list is cleared at every round start
+and a round searches one buffer, so every entry of the list comes from that
+buffer, and two entries with equal bin and phase are never from different
+captures. With
 ``track_en`` at 0 the search goes on with the next round. When ``search_en``
 is 0 the search stops at the end of the current round.
 
@@ -311,18 +318,20 @@ accumulators (I and Q, 24 bits each). Then
     carrier phase += carrier increment            (24 bits)
     code += 2^21 + aid(carrier increment)         (32 bits)
 
-Symbols
-~~~~~~~
+Loop intervals
+~~~~~~~~~~~~~~
 
-A sample whose prompt chip index h >> 1 is a multiple of min(SF, 1,024), and
-whose predecessor's prompt chip index was not, starts a symbol. For SF above
-1,024 only every (SF / 1,024)-th such start counts, counted from the first
-period start after the tracker starts, so the transmitter's symbol boundaries
-are found only when that count matches them (a known limitation of spreading
-factors above 1,024). SF = 2^``sf_log2`` (4 to 13, reset
-value 4). At a symbol start the accumulators of the ending symbol (Ei, Eq, Pi,
-Pq, Li, Lq) are closed, the new sample goes into cleared accumulators, and the
-loops update once, in this order:
+The loops update once every loop interval of L = min(SF, 256) chips, whatever
+the spreading factor. After the search a carrier error of up to half a bin
+spacing can remain, and over a whole symbol at SF 8,192 (8.192 ms) a 250 Hz
+error turns the carrier twice, so that no symbol sum would carry a usable
+error signal. Over 256 chips the same error turns the carrier by 23 degrees.
+
+A sample whose prompt chip index h >> 1 is a multiple of L, and whose
+predecessor's prompt chip index was not, starts an interval. SF =
+2^``sf_log2`` (4 to 13, reset value 4). At an interval start the accumulators
+of the ending interval (Ei, Eq, Pi, Pq, Li, Lq) are closed, the new sample
+goes into cleared accumulators, and the loops update once, in this order:
 
 1. Magnitudes: mE and mL as in the search (max plus half the min).
 2. Code loop: code += ((mE - mL) * 4,096) >>> ``dll_shift``.
@@ -330,17 +339,38 @@ loops update once, in this order:
 4. Carrier phase += (e * 4,096) >>> ``pll_shift_p``; carrier increment += e >>>
    ``pll_shift_i``.
 5. Lock count: +1 (at most 15) when |Pi| >= 2 |Pq|, else -1 (at least 0).
-6. Soft symbol: Pi >>> ``soft_shift``, saturated to -7 to 7.
+6. Unit sum: U += Pi (24 bits).
 
-The first tracked sample never starts a symbol, since it has no predecessor.
-The first symbol start after the tracker starts closes no symbol. At a symbol
-start the sample itself is processed and advanced with the phases, increment
-and aid from before the update, and the loop corrections are added after that
-advance, so they act from the next sample on. The lock
-count starts at 8. The tracker is locked once the count reaches 15 and stays
-locked until it falls to 0. When the count falls to 0 the tracker stops, and
-the search starts again with capture. Ring fields used by the tracker are
-taken at symbol starts.
+The first tracked sample never starts an interval, since it has no
+predecessor. The first interval start after the tracker starts closes no
+interval. At an interval start the sample itself is processed and advanced
+with the phases, increment and aid from before the update, and the loop
+corrections are added after that advance, so they act from the next sample
+on. The lock count starts at 8. The tracker is locked once the count reaches
+15 and stays locked until it falls to 0. When the count falls to 0 the
+tracker stops, and the search starts again with capture.
+
+``sf_log2`` and ``soft_shift`` are taken when the tracker starts and hold
+until it stops. ``dll_shift``, ``pll_shift_p``, ``pll_shift_i`` and the code
+taps are taken at interval starts.
+
+Units
+~~~~~
+
+An interval start whose prompt chip index is a multiple of min(SF, 1,024)
+also ends a unit. After the loop update the tracker hands the unit sum U to
+frame synchronization and clears it. For SF up to 1,024 a unit is one symbol,
+since symbols start at code chips whose index is a multiple of SF. For SF
+above 1,024 a unit is one code period, and a symbol spans M = SF / 1,024
+units. The code repeats every period, so the tracker cannot tell which unit
+starts a symbol, and frame synchronization finds that from the sync word. For
+SF up to 1,024, M = 1.
+
+Each prompt sum Pi is taken with the carrier phase of its own interval, so
+the sum of the intervals of a unit, and of the units of a symbol, stays
+coherent while the carrier loop turns the phase between them. The first unit
+after the tracker starts can hold fewer intervals than the others, because it
+begins at the first interval start.
 
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -349,14 +379,41 @@ A frame is a preamble of alternating symbols (+1, -1, ...), a 32-symbol sync
 word, and ``frame_blocks`` + 1 coded blocks of 2,048 symbols. The sync word is
 0x1ACFFC1D, sent most significant bit first, bit 0 as +1.
 
-While the tracker is locked and no frame is open, ``frame_sync`` correlates
-the last 32 soft symbols s with the sync pattern w (+1 or -1),
-corr = sum of s * w. When |corr| >= ``sync_threshold`` (reset value 160) a frame
-opens. Polarity is the sign of corr. Every later soft symbol of the frame is
-multiplied by the polarity and passed to the deinterleaver with its position
-in the block. The first block starts at the symbol after the sync word. The
-frame closes after its last block, or when the tracker loses lock, in which
-case the open block is discarded and ``frame_aborts`` increments.
+For every unit n frame synchronization forms two values from the unit sums:
+
+- the symbol sum S(n) = U(n) + U(n - 1) + ... + U(n - M + 1), and its soft
+  symbol S(n) >>> ``soft_shift``, saturated to -7 to 7;
+- the unit's own soft value q(n) = U(n) >>> max(``soft_shift`` - log2 M, 0),
+  saturated to -7 to 7.
+
+Unit sums and soft values from before the tracker's start read as 0. For M =
+1 both values are the soft symbol of the unit.
+
+While the tracker is locked and no frame is open, each unit gives the
+correlation of the last 32 M soft values with the sync word, spread over M
+units a symbol:
+
+    corr(n) = sum over j = 0 to 31 of w(j) * (q(n - jM) + ... + q(n - jM - M + 1))
+
+where w(j) is +1 when bit j of the sync word is 0 and -1 when it is 1, so the
+newest symbol meets bit 0, the last one sent. The detection figure is corr(n)
+>>> log2 M, compared with ``sync_threshold`` (reset value 160). Soft values
+are taken a unit at a time rather than a symbol at a time, so that a strong
+signal, whose soft symbols saturate, still tells the true symbol grid from
+grids shifted by whole units.
+
+When the magnitude of the detection figure first reaches ``sync_threshold``,
+at unit n0, the M units n0 to n0 + M - 1 are judged, and the one with the
+largest |corr(n)|, the earliest on a tie, fixes the symbol grid. Call it nb.
+Symbols of the frame end at the units nb + M, nb + 2M and so on, the first
+block starts with the symbol that ends at nb + M, and the polarity is the sign
+of corr(nb). For M = 1, nb is n0. If the tracker stops before the M units are
+judged, no frame opens.
+
+Every soft symbol of the frame is multiplied by the polarity and passed to the
+deinterleaver with its position in the block. The frame closes after its last
+block, or when the tracker loses lock, in which case the open block is
+discarded and ``frame_aborts`` increments.
 
 Deinterleaver
 ~~~~~~~~~~~~~
@@ -453,10 +510,16 @@ own ack is low.
 
 The core's reset state is a ring status bit (``core_reset``). While the core is
 in reset, req to the core stays low, and when the core leaves reset the ring
-sends the configuration register again by itself. A ``ring_update`` during an
+sends the configuration register again by itself. The core asks for it with a
+flag in its first status transfer after its reset. The flag is set
+asynchronously by the core's reset and cleared only when the ring has
+acknowledged that transfer, because a core reset shorter than a
+``ring_clk`` cycle can pass between two samples of the ring's synchronizer
+and leave ``core_reset`` at 0. A ``ring_update`` during an
 open transfer is held pending and the last one wins (``update_pending`` is set
 meanwhile). The core applies new configuration at the next pass or round start
-(search), symbol start (tracking), window end (AGC) or frame start (frame
+(search), interval start (tracking loops and code taps), tracker start
+(spreading factor and soft symbol scaling), window end (AGC) or frame start (frame
 sync), never inside one.
 
 Resets
