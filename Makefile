@@ -9,12 +9,40 @@ B := build/dbb
 KIT := build/kit/kit.tcl
 OPENROAD := openroad -no_init -no_splash -exit
 SDC := constraints/func.sdc constraints/shift.sdc
-RTL := $(wildcard rtl/*.sv) $(wildcard design.json)
+RTL_FILES := $(shell python3 flow/rtl_files.py)
 LANES ?=
 export LANES
 PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 PDK_KIT := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
 SRAM_GDS := $(foreach macro,256x48 256x64 256x32,$(PDK_KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
+
+# A stage depends on a stamp of its source files that is rewritten only when
+# their content changes, so a build folder kept from an earlier checkout is
+# not rebuilt for new file dates alone.
+STAMPS := $(B)/stamps
+SOURCES_kit := flow/tech_setup.py $(wildcard rtl/sram_*.sv)
+SOURCES_synth := flow/synth.tcl flow/abc.script flow/rtl_files.py $(RTL_FILES)
+SOURCES_synth_odb := flow/synth_odb.tcl flow/load.tcl
+SOURCES_floorplan := flow/floorplan.tcl $(SDC)
+SOURCES_pdn := flow/pdn.tcl
+SOURCES_global_place := flow/global_place.tcl $(SDC)
+SOURCES_place := flow/place.tcl $(SDC)
+SOURCES_scan := flow/scan.tcl $(SDC)
+SOURCES_cts := flow/cts.tcl $(SDC)
+SOURCES_global_route := flow/global_route.tcl $(SDC)
+SOURCES_route := flow/detail_route.tcl
+SOURCES_eco := flow/eco.tcl flow/parasitics.tcl $(SDC)
+SOURCES_gds := flow/stream_gds.py
+SOURCES_views := flow/views.tcl $(SDC)
+SOURCES_report := flow/report.tcl $(SDC)
+SOURCES_clock_report := flow/clock_report.tcl $(SDC)
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # runs a tool with its log in build/dbb/logs, and records the elapsed time
 define run
@@ -25,7 +53,7 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(B)/logs/$(1).time
 endef
 
-.PHONY: all kit synth floorplan pdn global_place place scan cts global_route route gds eco views signoff \
+.PHONY: FORCE all kit synth floorplan pdn global_place place scan cts global_route route gds eco views signoff \
 	ci ci-place ci-flow check-floorplan test-check-floorplan check-scan check-scan-routed test-check-scan test-stream-gds times clean
 
 all: place
@@ -53,54 +81,54 @@ eco: $(B)/reports/6_4_eco.txt $(B)/reports/6_final.clock.txt
 gds: $(B)/6_final.gds
 views: $(addprefix $(B)/views/,dbb.gds dbb_slow.lib dbb_typ.lib dbb_fast.lib)
 
-$(KIT): flow/tech_setup.py $(wildcard rtl/sram_*.sv)
+$(KIT): $(STAMPS)/kit
 	$(call run,0_kit,python3 flow/tech_setup.py --out build/kit)
 
-$(B)/1_synth.v: flow/synth.tcl flow/abc.script flow/rtl_files.py $(KIT) $(RTL)
+$(B)/1_synth.v: $(STAMPS)/synth $(KIT)
 	@mkdir -p $(B)
 	$(call run,1_synth,RTL_FILES="$$(python3 flow/rtl_files.py)" yosys -c flow/synth.tcl)
 
-$(B)/1_synth.odb: $(B)/1_synth.v flow/synth_odb.tcl flow/load.tcl
+$(B)/1_synth.odb: $(B)/1_synth.v $(STAMPS)/synth_odb
 	$(call run,1_synth_odb,$(OPENROAD) flow/synth_odb.tcl)
 
-$(B)/2_floorplan.odb: $(B)/1_synth.odb flow/floorplan.tcl $(SDC)
+$(B)/2_floorplan.odb: $(B)/1_synth.odb $(STAMPS)/floorplan
 	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(B)/3_pdn.odb: $(B)/2_floorplan.odb flow/pdn.tcl
+$(B)/3_pdn.odb: $(B)/2_floorplan.odb $(STAMPS)/pdn
 	$(call run,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(B)/4_1_place_gp.odb: $(B)/3_pdn.odb flow/global_place.tcl $(SDC)
+$(B)/4_1_place_gp.odb: $(B)/3_pdn.odb $(STAMPS)/global_place
 	$(call run,4_1_place_gp,$(OPENROAD) flow/global_place.tcl)
 
-$(B)/4_place.odb: $(B)/4_1_place_gp.odb flow/place.tcl $(SDC)
+$(B)/4_place.odb: $(B)/4_1_place_gp.odb $(STAMPS)/place
 	$(call run,4_place,$(OPENROAD) flow/place.tcl)
 
-$(B)/5_1_scan.odb: $(B)/4_place.odb flow/scan.tcl $(SDC)
+$(B)/5_1_scan.odb: $(B)/4_place.odb $(STAMPS)/scan
 	$(call run,5_1_scan,$(OPENROAD) flow/scan.tcl)
 
-$(B)/5_2_cts.odb: $(B)/5_1_scan.odb flow/cts.tcl $(SDC)
+$(B)/5_2_cts.odb: $(B)/5_1_scan.odb $(STAMPS)/cts
 	$(call run,5_2_cts,$(OPENROAD) flow/cts.tcl)
 
-$(B)/6_1_grt.odb: $(B)/5_2_cts.odb flow/global_route.tcl $(SDC)
+$(B)/6_1_grt.odb: $(B)/5_2_cts.odb $(STAMPS)/global_route
 	$(call run,6_1_grt,$(OPENROAD) flow/global_route.tcl)
 
 # the router runs on 8 threads, the other stages on 4
-$(B)/6_2_drt.odb: $(B)/6_1_grt.odb flow/detail_route.tcl
+$(B)/6_2_drt.odb: $(B)/6_1_grt.odb $(STAMPS)/route
 	$(call run,6_2_drt,$(OPENROAD) flow/detail_route.tcl)
 
 
 STREAM := python3 flow/stream_gds.py --map $(PLATFORM)/sg13g2.map --gds $(PDK_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_GDS)
 
-$(B)/6_final.gds: $(B)/6_final.def flow/stream_gds.py $(KIT)
+$(B)/6_final.gds: $(B)/6_final.def $(STAMPS)/gds $(KIT)
 	$(call run,6_3_gds,$(STREAM) --def $(B)/6_final.def --out $@)
 
 # the last repairs on the routed database, which also give the final database
-$(B)/6_4_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/6_2_drt.odb flow/eco.tcl flow/parasitics.tcl $(SDC)
+$(B)/6_4_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/6_2_drt.odb $(STAMPS)/eco
 	$(call run,6_4_eco,$(OPENROAD) flow/eco.tcl)
 
 # hand-off views, one session for each corner, the typical one also writing the
 # abstract, the netlist and the SDC
-$(B)/views/dbb_%.lib: $(B)/6_final.odb flow/views.tcl $(SDC)
+$(B)/views/dbb_%.lib: $(B)/6_final.odb $(STAMPS)/views
 	$(call run,views_$*,CORNERS=$* $(OPENROAD) flow/views.tcl)
 
 $(B)/views/dbb.gds: $(B)/6_final.gds
@@ -111,10 +139,10 @@ signoff: route gds eco views check-scan-routed
 	signoff run signoff/dbb.toml
 
 # stage reports, one session for each mode
-$(B)/reports/%.func.txt: $(B)/%.odb flow/report.tcl $(SDC)
+$(B)/reports/%.func.txt: $(B)/%.odb $(STAMPS)/report
 	$(call run,$*_report_func,STAGE=$* MODE=func $(OPENROAD) flow/report.tcl)
 
-$(B)/reports/%.shift.txt: $(B)/%.odb flow/report.tcl $(SDC)
+$(B)/reports/%.shift.txt: $(B)/%.odb $(STAMPS)/report
 	$(call run,$*_report_shift,STAGE=$* MODE=shift $(OPENROAD) flow/report.tcl)
 
 $(B)/reports/%.txt: $(B)/reports/%.func.txt $(B)/reports/%.shift.txt
@@ -122,10 +150,10 @@ $(B)/reports/%.txt: $(B)/reports/%.func.txt $(B)/reports/%.shift.txt
 	@cat $@
 
 # clock arrivals, one session for each corner
-$(B)/reports/%.clock.slow.txt: $(B)/%.odb flow/clock_report.tcl $(SDC)
+$(B)/reports/%.clock.slow.txt: $(B)/%.odb $(STAMPS)/clock_report
 	$(call run,$*_clock_slow,STAGE=$* CORNERS=slow $(OPENROAD) flow/clock_report.tcl)
 
-$(B)/reports/%.clock.typ.txt: $(B)/%.odb flow/clock_report.tcl $(SDC)
+$(B)/reports/%.clock.typ.txt: $(B)/%.odb $(STAMPS)/clock_report
 	$(call run,$*_clock_typ,STAGE=$* CORNERS=typ $(OPENROAD) flow/clock_report.tcl)
 
 $(B)/reports/%.clock.txt: $(B)/reports/%.clock.slow.txt $(B)/reports/%.clock.typ.txt

@@ -12,6 +12,7 @@ import simulation  # noqa: E402
 PERIOD = 50.0
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_(s?lgcp_1)$")
 
 
@@ -99,7 +100,17 @@ def trace_chains(design, flops, scan_in, scan_out, errors):
     chains = []
     on_chain = set()
     for index, (input_bit, output_bit) in enumerate(zip(scan_in, scan_out)):
+        # scan_out is the last flop gated by scan_en
         driver, _, inverted = trace_back(design, design.net(output_bit))
+        if driver is None or driver[0] == "port" or not OUTPUT_GATE.match(design.instances[driver[0]].cell):
+            errors.append(f"{output_bit} is fed from {driver}, not from an AND gate with scan_en")
+        else:
+            gate = driver[0]
+            enable, _, enable_inverted = trace_back(design, design.connections[(gate, "B")])
+            if enable != ("port", "scan_en") or enable_inverted:
+                errors.append(f"{output_bit}: {gate}/B is fed from {enable}, not from scan_en")
+            driver, _, gate_inverted = trace_back(design, design.connections[(gate, "A")])
+            inverted ^= gate_inverted
         order = []
         while driver is not None and driver[0] != "port" and driver[0] in previous and driver[1] in ("Q",):
             if driver[0] in on_chain or driver[0] in order:

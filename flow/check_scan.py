@@ -9,6 +9,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbp\w*")
 FIRST_STAGE = re.compile(r"sync\.stage1\b")
 PASS_THROUGH = re.compile(r"sg13g2_(buf_\d+|dlygate\w+)")
 CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp\w*")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+")
 
 
 def read_def(path):
@@ -106,9 +107,17 @@ def main():
                 (x0, y0), (x1, y1) = places[previous[0]], places[inst]
                 distance += abs(x1 - x0) + abs(y1 - y0)
             previous = (inst, "Q")
+        # scan_out is the last flop gated by scan_en
         port_net = net_of.get(("PIN", f"scan_out[{index}]"))
-        if source_of(port_net) != previous:
-            errors.append(f"scan_out[{index}] is fed from {source_of(port_net)}, expected {previous}")
+        gate = source_of(port_net)
+        if gate[0] == "PIN" or not OUTPUT_GATE.fullmatch(masters[gate[0]]):
+            errors.append(f"scan_out[{index}] is fed from {gate}, expected an AND gate with scan_en")
+        else:
+            enable = source_of(net_of.get((gate[0], "B")))
+            if enable != ("PIN", "scan_en"):
+                errors.append(f"scan_out[{index}]: {gate[0]}/B is fed from {enable}, expected scan_en")
+            if source_of(net_of.get((gate[0], "A"))) != previous:
+                errors.append(f"scan_out[{index}] is fed from {source_of(net_of.get((gate[0], 'A')))}, expected {previous}")
         wire.append(distance)
 
     flops = {name for name, master in masters.items() if SCAN_FLOP.fullmatch(master)}

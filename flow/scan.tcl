@@ -82,6 +82,8 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 lappend chains [list ring_clk [order_by_location $flops(ring_clk) [port_location "scan_in\[8\]"]]]
 
 set buffer_master [[ord::get_db] findMaster $kit_buffer_cell]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
 
 proc place_near_port {inst port} {
   lassign [port_location $port] x y
@@ -132,10 +134,13 @@ foreach entry $chains {
     $iterm disconnect
     odb::dbInst_destroy $tie
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  place_near_port $buffer $output_port
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $port_net
+  # the last flop may hold no reset or an SRAM read value, so scan_out is gated
+  # by scan_en and reads 0 in func rather than an unknown after reset
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  place_near_port $gate $output_port
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm X] connect $port_net
 
   puts $stream [join [concat $chain $clock [llength $order] [lmap inst $order {string map {\\ {}} [$inst getName]}]]]
   incr chain
