@@ -54,7 +54,7 @@ define run
 endef
 
 .PHONY: FORCE all kit synth floorplan pdn global_place place scan cts global_route route gds eco views signoff \
-	ci ci-place ci-flow check-floorplan test-check-floorplan check-scan check-scan-routed test-check-scan test-stream-gds times clean
+	ci ci-place ci-flow check-floorplan test-check-floorplan check-scan check-scan-routed test-check-scan test-stream-gds power-sources times clean
 
 all: place
 
@@ -199,6 +199,11 @@ test-stream-gds: $(B)/6_final.def $(KIT)
 		echo "stream_gds passed a layout that lost a via"; exit 1; fi
 	@grep -q "vias in the GDS against" $(B)/logs/undefined_via.log
 	@echo "stream_gds rejected a layout that lost a via as expected"
+
+# feed points where the chip's TopMetal2 straps cross the block's supply pins,
+# written into signoff/ for the IR check (rerun after a floorplan change)
+power-sources: $(B)/3_pdn.odb
+	$(OPENROAD) flow/power_sources.tcl
 
 times:
 	@cat $(B)/logs/*.time

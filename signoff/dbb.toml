@@ -1,4 +1,4 @@
-include = "signoff/dbb.limits.toml"
+include = ["signoff/dbb.limits.toml", "signoff/dbb.power.toml"]
 design = "design.json"
 patience = 4
 
