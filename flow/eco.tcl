@@ -110,16 +110,34 @@ if {$setup_wns < 0 || [llength $overloaded]} {
   set changed [llength $resized]
   global_route -end_incremental
 
-  # After the incremental global route the old wires carry diagonal stubs at the SRAM
-  # pins that stop the router (DRT-1010), so every signal wire is taken up and the
-  # block is routed again from its guides. Left open, the global route made the
-  # antenna round reroute the whole block against the old wires.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  # Only the nets on resized cells lose their wires and are routed again. If the
+  # router stops on the old wires (diagonal stubs at SRAM pins, DRT-1010, were
+  # seen after an incremental global route), every signal wire is taken up and
+  # the block is routed again from its guides.
+  set touched {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1
+  puts "eco: [dict size $touched] nets on resized cells to route again"
+  if {[catch {detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1} message]} {
+    puts "eco: the router stopped on the kept wires ($message), so every net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1
+  }
 
   # antennas, as after the first route
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
