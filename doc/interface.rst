@@ -67,15 +67,15 @@ The ring is a 336-bit shift register, bit 0 next to ``ring_out``. In each
 ``ring_clk`` cycle at most one of ``ring_capture``, ``ring_shift`` and
 ``ring_update`` may be high, and the ring does
 
-=============== =================================================================
-command         action at the rising edge of ``ring_clk``
-=============== =================================================================
-``ring_shift``  bit i takes bit i + 1, bit 335 takes ``ring_in``
+================ =================================================================
+command          action at the rising edge of ``ring_clk``
+================ =================================================================
+``ring_shift``   bit i takes bit i + 1, bit 335 takes ``ring_in``
 ``ring_capture`` bits 129:0 take the configuration register, bits 335:130 the
-                latest status
-``ring_update`` the configuration register takes bits 129:0, and a transfer to
-                the core starts (or is held pending)
-=============== =================================================================
+                 latest status
+``ring_update``  the configuration register takes bits 129:0, and a transfer to
+                 the core starts (or is held pending)
+================ =================================================================
 
 ``ring_out`` is bit 0 of the shift register, so after a capture the first bit
 read is bit 0 and each shift brings the next. A host reads by capture and 336
@@ -149,9 +149,9 @@ Where requests meet
 ================================================ ===========================================================
 case                                             outcome
 ================================================ ===========================================================
-``ring_update`` while a transfer is open          held pending; the last update wins, and it is sent when
+``ring_update`` while a transfer is open         held pending; the last update wins, and it is sent when
                                                  the open transfer ends
-``ring_update`` while the core is in reset        held; sent when the core leaves reset
+``ring_update`` while the core is in reset       held; sent when the core leaves reset
 core reset ends, however short                   the ring sends the configuration register again
 ring reset alone                                 the core keeps its configuration; the ring reads reset
                                                  values until the next update

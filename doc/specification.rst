@@ -212,7 +212,7 @@ A sample opens a new coherent segment when j mod S = 0 or the sample carries
 the wrap mark. For each sample the lane adds xi * T[j] and xq * T[j] to its
 coherent accumulators (19 bits each), after first dumping the old accumulators
 into the magnitude unit when the sample opens a segment and j > 0. After
-j = 2,047 the last segment is dumped too. The magnitude of a segment is
+j = 2,047 the last segment is dumped too. The magnitude of a segment is::
 
     mag = max(|ai|, |aq|) + (min(|ai|, |aq|) >> 1)
 
@@ -338,17 +338,18 @@ goes into cleared accumulators, and the loops update once, in this order:
 3. Costas discriminator: e = Pq if Pi >= 0, else -Pq.
 4. Carrier phase += (e * 4,096) >>> ``pll_shift_p``; carrier increment += e >>>
    ``pll_shift_i``.
-5. Lock count: +1 (at most 15) when |Pi| >= 2 |Pq|, else -1 (at least 0).
+5. Lock count: +1 (at most 15) when ``|Pi| >= 2 |Pq|``, else -1 (at least 0).
 6. Unit sum: U += Pi (24 bits).
 
 The first tracked sample never starts an interval, since it has no
 predecessor. The first interval start after the tracker starts closes no
-interval. At an interval start the sample itself is processed and advanced
+interval and ends no unit. At an interval start the sample itself is processed and advanced
 with the phases, increment and aid from before the update, and the loop
 corrections are added after that advance, so they act from the next sample
 on. The lock count starts at 8. The tracker is locked once the count reaches
 15 and stays locked until it falls to 0. When the count falls to 0 the
-tracker stops, and the search starts again with capture.
+tracker stops without handing out a unit, and the search starts again with
+capture.
 
 ``sf_log2`` and ``soft_shift`` are taken when the tracker starts and hold
 until it stops. ``dll_shift``, ``pll_shift_p``, ``pll_shift_i`` and the code
@@ -404,10 +405,10 @@ grids shifted by whole units.
 
 When the magnitude of the detection figure first reaches ``sync_threshold``,
 at unit n0, the M units n0 to n0 + M - 1 are judged, and the one with the
-largest |corr(n)|, the earliest on a tie, fixes the symbol grid. Call it nb.
+largest ``|corr(n)|``, the earliest on a tie, fixes the symbol grid. Call it nb.
 Symbols of the frame end at the units nb + M, nb + 2M and so on, the first
 block starts with the symbol that ends at nb + M, and the polarity is the sign
-of corr(nb). For M = 1, nb is n0. If the tracker stops before the M units are
+of corr(nb) (+1 for 0). For M = 1, nb is n0. If the tracker stops before the M units are
 judged, no frame opens.
 
 Every soft symbol of the frame is multiplied by the polarity and passed to the
@@ -484,7 +485,7 @@ AGC
 ---
 
 The AGC counts, over windows of 256 accepted samples, the samples whose
-max(|i|, |q|) is at least 24 (high count) and at least 12 (mid count). At the
+``max(|i|, |q|)`` is at least 24 (high count) and at least 12 (mid count). At the
 end of a window, with ``agc_en`` at 1, the gain steps down by one (at least 0)
 when the high count is greater than ``agc_high``, else up by one (at most 63)
 when the mid count is less than ``agc_low``. With ``agc_en`` at 0 the gain is
