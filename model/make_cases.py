@@ -4,22 +4,23 @@ import math
 import random
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
 
-from coding import BLOCK_BYTES, BLOCK_SYMBOLS, encode_block, interleave
+from coding import BLOCK_BYTES, BLOCK_SYMBOLS, encode_block, interleave, sync_symbols
 from configuration import CONFIG_BITS, configuration, pack, spreading_log2, unpack
-from receiver import (group_total, pass_list, receive, round_cycles, search_rounds, sync_correlation,
-                      tracker_start)
-from spreading import WINDOW, gold_chips
+from receiver import (INTERVAL_CHIPS, Peak, follow, group_total, pass_list, receive, round_cycles, round_times,
+                      search_rounds, start_count, track)
+from spreading import CODE_CHIPS, WINDOW, aid, bin_increment, gold_chips
 from transmitter import (CARRIER, SAMPLE_RATE, channel, chip_position, frame_symbols, preamble, quantize,
                          spread_carrier)
 
 STROBE = 8
 BIN_STEP = 32768
 BIN_SPACING = BIN_STEP / (1 << 24) * SAMPLE_RATE
+MAX_SAMPLES = 1 << 20
 UNPREDICTED = 0xFFFFFFFF
 LOCK_SYMBOLS = 8
 FRAME_GAP = 0
@@ -30,6 +31,9 @@ ROUND_AMPLITUDES = (9, 12, 15)
 STRONG_METRIC = 32768
 
 TAP_TAIL = 200
+GRID_PREAMBLE = 8
+GRID_DATA = 4
+UNIT_TAIL = 3
 
 LOOP_GAINS = dict(dll_shift=3, pll_shift_p=0, pll_shift_i=0, soft_shift=7, sync_threshold=96)
 
@@ -61,6 +65,10 @@ class Case:
     tail: int = TAIL_SYMBOLS
     sync_exact: bool = False
     rounds: bool = False
+    bin_step: int = BIN_STEP
+    gains: dict = field(default_factory=dict)
+    signal_from: int = 0
+    grid: int = None
 
 
 CASES = [
@@ -83,17 +91,23 @@ CASES = [
     Case("rounds", False, sf_log2=13, seg_log2=8, bin=3, offset=0.0, phase=960, amplitude=0, sigma=2,
          carrier_seed=53, threshold=10000, bins=(0, 1), groups=(0, 1), payload_seed=19, noise_seed=33,
          rounds=True),
+    Case("sf8192", True, sf_log2=13, seg_log2=9, bin=3, offset=0.064, phase=1111, amplitude=4, sigma=8,
+         carrier_seed=55, threshold=6000, frame_sizes=(0,), payload_seed=21, noise_seed=35, soft_shift=15,
+         gains=dict(dll_shift=6, pll_shift_p=2, pll_shift_i=4, sync_threshold=80), grid=5),
+    Case("second_buffer", True, sf_log2=4, seg_log2=5, bin=31, offset=0.0, phase=1800, amplitude=10, sigma=6,
+         carrier_seed=57, threshold=16000, bins=(-1, 3), groups=(-2, 6), bin_step=65535, payload_seed=23,
+         noise_seed=37, gains=dict(dll_shift=5), signal_from=WINDOW, sync_exact=True),
 ]
 
 
 def case_configuration(case, lanes):
     group = case.phase // lanes
-    gains = dict(LOOP_GAINS, soft_shift=case.soft_shift) if case.track else {}
+    gains = dict(LOOP_GAINS, soft_shift=case.soft_shift, **case.gains) if case.track else {}
     return configuration(search_en=1, track_en=int(case.track), bin_first=case.bin + case.bins[0],
                          bin_count=case.bins[1] - 1, group_first=(group + case.groups[0]) % group_total(lanes),
-                         group_count=case.groups[1] - 1, bin_step=BIN_STEP, seg_log2=case.seg_log2,
+                         group_count=case.groups[1] - 1, bin_step=case.bin_step, seg_log2=case.seg_log2,
                          threshold=case.threshold, code_tap_a=case.taps[0], code_tap_b=case.taps[1],
-                         sf_log2=case.sf_log2, frame_blocks=max(case.frame_sizes) - 1, **gains)
+                         sf_log2=case.sf_log2, frame_blocks=max(max(case.frame_sizes), 1) - 1, **gains)
 
 
 def payloads(case):
@@ -108,23 +122,54 @@ def carrier_phase(case):
     return random.Random(case.carrier_seed).uniform(0.0, 2 * math.pi) + case.carrier_added
 
 
+def bin_spacing(case):
+    return case.bin_step / (1 << 24) * SAMPLE_RATE
+
+
+def case_frequency(case):
+    return (case.bin + case.offset) * bin_spacing(case)
+
+
+def sample_at_chip(case, chip):
+    # first sample whose half chip index reaches this chip
+    return math.ceil(2 * chip / (1.0 + case_frequency(case) / CARRIER) + case.phase - 0.5)
+
+
 def sample_at_symbol(case, symbol):
-    # first sample whose half chip index reaches the start of this symbol
-    frequency = (case.bin + case.offset) * BIN_SPACING
-    half_chips = 2 * symbol * (1 << case.sf_log2)
-    return math.ceil(half_chips / (1.0 + frequency / CARRIER) + case.phase - 0.5)
+    return sample_at_chip(case, symbol * (1 << case.sf_log2))
+
+
+def planned_start(case, lanes):
+    # the round on the first buffer that holds the signal acquires it
+    values = case_configuration(case, lanes)
+    duration = round_cycles(lanes, len(pass_list(values, lanes))) / STROBE
+    for first_count, _, end, _ in round_times(duration):
+        if first_count >= case.signal_from:
+            return start_count(end)
+
+
+def mute_before(case, samples, spreading_factor, symbols, begin, count, chips):
+    # the same noise without the signal, so the signal starts exactly at signal_from
+    if not case.signal_from:
+        return samples
+    silent = channel(symbols, begin, count, chips, spreading_factor, case.phase, 0.0, case_frequency(case),
+                     carrier_phase(case), case.sigma, case.noise_seed)
+    return tuple(np.concatenate((quiet[:case.signal_from], loud[case.signal_from:]))
+                 for quiet, loud in zip(silent, samples))
 
 
 def transmission(case, lanes, blocks):
+    if case.grid is not None:
+        return grid_transmission(case, lanes)
     values = case_configuration(case, lanes)
     spreading_factor = 1 << spreading_log2(values)
-    frequency = (case.bin + case.offset) * BIN_SPACING
+    frequency = case_frequency(case)
     passes = len(pass_list(values, lanes))
     begin = int(chip_position(1, case.phase, frequency)[0] // spreading_factor) - 1
     sync_ends = []
 
     if case.track:
-        start = tracker_start(0, lanes, passes, STROBE)
+        start = planned_start(case, lanes)
         start_symbol = int(chip_position(start + 1, case.phase, frequency)[-1] // spreading_factor)
         symbols = []
         first_block = 0
@@ -144,7 +189,43 @@ def transmission(case, lanes, blocks):
     chips = gold_chips(*case.taps)
     samples = channel(symbols, begin, count, chips, spreading_factor, case.phase, case.amplitude,
                       frequency, carrier_phase(case), case.sigma, case.noise_seed)
-    return samples, sync_ends
+    samples = mute_before(case, samples, spreading_factor, symbols, begin, count, chips)
+    return samples, [sample_at_symbol(case, symbol) for symbol in sync_ends]
+
+
+def first_unit_period(case, values, start, chips):
+    # a short run of the tracker on the unmodulated code shows where its first unit ends
+    frequency = case_frequency(case)
+    count = start + 3 * WINDOW
+    begin = int(chip_position(1, case.phase, frequency)[0] // CODE_CHIPS) - 1
+    probe = channel([1] * (count // WINDOW + 3), begin, count, chips, CODE_CHIPS, case.phase, case.amplitude,
+                    frequency, carrier_phase(case), case.sigma, case.noise_seed)
+    units, _ = track(probe[0], probe[1], start, 0, Peak(0, case.bin & 63, case.phase), values)
+    require(units, "the tracker ends no unit in its first periods")
+    chip = chip_position(units[0].sample + 1, case.phase, frequency)[-1]
+    return round(chip / CODE_CHIPS)
+
+
+def grid_transmission(case, lanes):
+    # symbols are laid out by code period, so the grid can sit at any period
+    values = case_configuration(case, lanes)
+    units = 1 << (spreading_log2(values) - 10)
+    frequency = case_frequency(case)
+    chips = gold_chips(*case.taps)
+    start = planned_start(case, lanes)
+    grid_period = first_unit_period(case, values, start, chips) + case.grid
+    first_period = int(chip_position(1, case.phase, frequency)[0] // CODE_CHIPS)
+    begin = grid_period - units * math.ceil((grid_period - first_period) / units)
+
+    generator = random.Random(case.payload_seed)
+    data = [1 - 2 * generator.randrange(2) for _ in range(GRID_DATA)]
+    symbols = preamble(GRID_PREAMBLE) + sync_symbols() + data
+    periods = [symbol for symbol in symbols for _ in range(units)]
+    sync_end = begin + units * (GRID_PREAMBLE + len(sync_symbols()))
+    count = sample_at_chip(case, CODE_CHIPS * (begin + len(periods))) - 1
+    samples = channel(periods, begin, count, chips, CODE_CHIPS, case.phase, case.amplitude, frequency,
+                      carrier_phase(case), case.sigma, case.noise_seed)
+    return samples, [sample_at_chip(case, CODE_CHIPS * sync_end)]
 
 
 def round_count(lanes):
@@ -162,7 +243,7 @@ def round_signals(case, lanes):
         signals = []
         for order, lane in enumerate(range(index, lanes, count)):
             amplitude = ROUND_AMPLITUDES[(index + order) % len(ROUND_AMPLITUDES)]
-            frequency = (case.bin + generator.uniform(-0.1, 0.1)) * BIN_SPACING
+            frequency = (case.bin + generator.uniform(-0.1, 0.1)) * bin_spacing(case)
             phase = (group * lanes + lane) % WINDOW
             signals.append((lane, phase, amplitude, frequency, generator.uniform(0.0, 2 * math.pi)))
         rounds.append(signals)
@@ -232,7 +313,7 @@ def check_rounds(case, lanes, values, samples, signals, rounds):
 
 def check(case, lanes, values, samples, blocks, sync_ends, expected):
     reception = receive(samples[0], samples[1], values, lanes, STROBE)
-    top = reception.top
+    top = reception.rounds[-1].top
     require(top and top[0].bin == case.bin & 63 and top[0].phase == case.phase,
             f"top0 is {top[0] if top else None}, the signal is at bin {case.bin} phase {case.phase}")
     summary = {"top": [(peak.metric, peak.bin, peak.phase) for peak in top]}
@@ -246,34 +327,33 @@ def check(case, lanes, values, samples, blocks, sync_ends, expected):
     if not case.track:
         return reception, summary
 
-    spreading_factor = 1 << case.sf_log2
     first_chip = ((reception.start - case.phase) % WINDOW) >> 1
-    require(first_chip % spreading_factor != 0, "the first tracked sample lies on a symbol start")
+    require(first_chip % min(1 << case.sf_log2, INTERVAL_CHIPS) != 0,
+            "the first tracked sample lies on an interval start")
     require(not reception.lost_lock, "the tracker lost lock")
     require(len(reception.frames) == len(case.frame_sizes), f"{len(reception.frames)} frames opened")
 
     transmitted = [1 - 2 * bit for payload in blocks for bit in interleave(encode_block(payload))]
     received = [soft for frame in reception.frames for block in frame.blocks for soft in block]
     require(len(received) == len(transmitted), "a frame is incomplete")
-    for frame, sync_end in zip(reception.frames, sync_ends):
-        opened = reception.symbols[frame.open_symbol].sample
-        boundary = sample_at_symbol(case, sync_end)
+    for frame, boundary in zip(reception.frames, sync_ends):
+        opened = reception.units[frame.grid].sample
         require(abs(opened - boundary) <= 1, f"frame opened at sample {opened}, the sync word ends at {boundary}")
         if case.polarity:
             require(frame.polarity == case.polarity, f"polarity {frame.polarity}")
     if case.sync_exact:
-        first = reception.frames[0].open_symbol
-        correlation = abs(sync_correlation(reception.symbols, first))
+        first = reception.frames[0].detected
+        correlation = abs(reception.frames[0].figure)
         require(correlation == values["sync_threshold"],
                 f"sync correlation {correlation}, threshold {values['sync_threshold']}")
         raised = dict(values, sync_threshold=correlation + 1)
         frames = receive(samples[0], samples[1], raised, lanes, STROBE).frames
-        require(not frames or frames[0].open_symbol != first, "a threshold one higher opens the same frame")
+        require(not frames or frames[0].detected != first, "a threshold one higher opens the same frame")
 
     errors = sum(1 for soft, symbol in zip(received, transmitted) if soft * symbol <= 0)
     sent = b"".join(blocks)
     wrong_bits = sum(bin(a ^ b).count("1") for a, b in zip(reception.decoded, sent))
-    locked_at = next(index for index, symbol in enumerate(reception.symbols) if symbol.locked)
+    locked_at = next(index for index, unit in enumerate(reception.units) if unit.locked)
     summary.update(start=reception.start, locked_after=locked_at, raw_errors=errors,
                    wrong_bits=wrong_bits, polarity=[frame.polarity for frame in reception.frames])
     if case.clean:
@@ -282,20 +362,63 @@ def check(case, lanes, values, samples, blocks, sync_ends, expected):
         require(errors >= len(transmitted) // 50, f"only {errors} raw symbol errors")
         require(wrong_bits * 10 < errors, f"{wrong_bits} decoded bits wrong for {errors} raw errors")
     require(reception.decoded == expected, "the receiver output differs from bytes.hex")
+    if case.grid is not None:
+        summary.update(check_grid(case, reception))
+    if case.signal_from:
+        summary.update(check_handover(case, values, samples, reception))
     return reception, summary
 
 
+def check_grid(case, reception):
+    frame = reception.frames[0]
+    units = 1 << (case.sf_log2 - 10)
+    require(frame.grid % units == case.grid,
+            f"the symbol grid lies at unit {frame.grid}, not {case.grid} periods after the first unit")
+    require(not frame.aborted, "the frame is aborted")
+    return {"grid": frame.grid, "detected": frame.detected, "opened": frame.opened, "figure": frame.figure}
+
+
+def check_handover(case, values, samples, reception):
+    rounds = reception.rounds
+    acquiring = rounds[-1]
+    require(all(not searched.top for searched in rounds[:-1]), "a round before the acquisition detects")
+    require(acquiring.first_count == case.signal_from, f"the acquiring round searched N0 {acquiring.first_count}")
+
+    # the buffer of the previous round is filled again while the acquiring round runs
+    other = reception.fills[len(rounds)]
+    require(acquiring.first_count < other and other + WINDOW - 1 < acquiring.end,
+            f"the other buffer holds N0 {other}, not a fill that ends before sample {acquiring.end:.0f}")
+    outcomes = {}
+    for first_count in sorted({0, other}):
+        _, lost_lock, frames, decoded = follow(samples[0], samples[1], reception.start, first_count,
+                                               acquiring.top[0], values)
+        figure = abs(frames[0].figure) if frames else None
+        outcomes[first_count] = (figure, decoded == reception.decoded, lost_lock)
+    figure, same_bytes, _ = outcomes[other]
+    require(not same_bytes, f"with N0 {other} the model also decodes the expected bytes (correlation {figure})")
+    return {"acquired": acquiring.end, "other": other, "wrong_n0": outcomes,
+            "aid": aid(bin_increment(acquiring.top[0].bin, values["bin_step"]))}
+
+
 def readme(lanes, rows):
+    grid = next(case for case in CASES if case.grid is not None)
+    handover = next(case for case in CASES if case.signal_from)
+    exact = [case for case in CASES if case.sync_exact]
+    units = 1 << (grid.sf_log2 - 10)
     lines = [
         "Test cases",
         "==========",
         "",
-        "Every folder here is written by ``model/make_cases.py``, which also writes this file. The",
-        "generator builds each case with fixed seeds, runs the model receiver on the files it",
-        "wrote, and stops with an error if the result is not as the case requires. The cases were",
-        f"generated for LANES = {lanes} and must be regenerated when LANES changes::",
+        "The case folders in the table below are written by ``model/make_cases.py``, which also",
+        "writes this file. The generator builds each case with fixed seeds, runs the model",
+        "receiver on the files it wrote, and stops with an error if the result is not as the case",
+        f"requires. The cases were generated for LANES = {lanes} and must be regenerated when LANES",
+        "changes::",
         "",
         f"    python3 model/make_cases.py --lanes {lanes} --out tests/cases",
+        "",
+        "The unit cases of the frame synchronizer in ``frame_sync`` come from",
+        "``model/make_unit_cases.py`` and are described in their own README.",
         "",
         "Signals use the Gold code of the taps given, 2 samples a chip, a chip boundary half a",
         "sample before the sample given as code phase, code Doppler from the carrier offset at",
@@ -303,8 +426,8 @@ def readme(lanes, rows):
         f"{STROBE} cycles.",
         "",
         "A frame is a preamble of alternating symbols starting with +1, the sync word and its",
-        f"blocks. In the tracking cases the sync word starts {LOCK_SYMBOLS} symbols after the tracker",
-        "start, and one preamble symbol closes the transmission so that the last block symbol",
+        f"blocks. In the tracking cases but ``sf8192`` the sync word starts {LOCK_SYMBOLS} symbols after the",
+        "tracker start, and one preamble symbol closes the transmission so that the last block symbol",
         f"is closed (``lowsnr`` has {TAP_TAIL}, for a code change after the frame). The second frame",
         "of ``backpressure`` follows the first without a preamble,",
         "because the tracker is locked by then. It carries one block while ``frame_blocks`` is 1,",
@@ -313,17 +436,47 @@ def readme(lanes, rows):
         "The carrier phase at sample 0 is drawn for each case from a seeded generator, and",
         "``phase180`` adds 180 degrees to the phase of ``workload``. Tracking cases use",
         ", ".join(f"``{name}`` = {value}" for name, value in LOOP_GAINS.items()) + ",",
-        "except that ``lowsnr`` uses ``soft_shift`` = 5 for its weaker signal. In every tracking",
-        "case but ``backpressure`` the sync threshold is then set equal to the correlation that",
-        "opens the frame, and the generator checks that one more would not open it there.",
+        "except that ``lowsnr`` uses ``soft_shift`` = 5 for its weaker signal, ``second_buffer``",
+        f"uses ``dll_shift`` = {handover.gains['dll_shift']}, and ``sf8192`` has gains of its own. In "
+        + ", ".join(f"``{case.name}``" for case in exact[:-1]) + f" and ``{exact[-1].name}``",
+        "the sync threshold is then set equal to the correlation that opens the frame, and the",
+        "generator checks that one more would not open it there.",
         "",
         "Each buffer of ``rounds`` holds its own signals, and round r of that case runs on",
         "samples 2048 r to 2048 r + 2047. ``rounds.hex`` holds the four records of every round.",
         "",
-        "The tracker start count in ``info.hex`` takes a pass as 2048 + LANES + 7 edges",
-        "(``pass_cycles``) and a round of n passes as (n - 1)(2047 + LANES) + ``pass_cycles``",
-        "edges from the strobe of sample 2047. The generator refuses a case whose start count",
-        "would change with a latency of up to 64 samples.",
+        "A pass takes 2048 + LANES + 7 edges (``pass_cycles``) and a round of n passes",
+        "(n - 1)(2047 + LANES) + ``pass_cycles`` edges. A round starts with the strobe of the",
+        "last sample of its buffer, or when the round before it ends if that is later. A freed",
+        "buffer is filled again from the next multiple of 2048 after the fill of the other buffer.",
+        "The generator refuses a case whose tracker start count or refill would change with a",
+        "latency of up to 64 samples.",
+        "",
+        "Spreading factor 8192",
+        "---------------------",
+        "",
+        f"``sf8192`` sends its symbols code period by code period, {units} periods a symbol, with",
+        f"the carrier {grid.offset * bin_spacing(grid):.0f} Hz above the centre of the searched bin. A symbol starts",
+        f"{grid.grid} code periods after the end of the tracker's first unit, so with units numbered",
+        f"from 0 the symbols end at units {grid.grid}, {grid.grid + units}, {grid.grid + 2 * units} and so on, and the frame must open on",
+        f"that grid. The preamble has {GRID_PREAMBLE} symbols, the first of which begins before sample 0.",
+        f"No block is sent. The samples end {UNIT_TAIL} units after the unit at which the frame opens,",
+        "``bytes.hex`` is empty and ``info.hex`` gives a frame count of 1. The loops update every",
+        "256 chips, and the case uses "
+        + ", ".join(f"``{name}`` = {value}" for name, value in grid.gains.items() if name != "sync_threshold")
+        + f" and ``soft_shift`` = {grid.soft_shift},",
+        f"with ``sync_threshold`` = {grid.gains['sync_threshold']}.",
+        "",
+        "Handover from the second buffer",
+        "-------------------------------",
+        "",
+        f"The signal of ``second_buffer`` starts at sample {handover.signal_from}, so the round on buffer A",
+        "(N0 = 0) finds nothing and ``top.hex`` is empty. Its rounds last longer than a fill, so",
+        "buffer A is filled again while the round on buffer B runs, and the tracker must start",
+        "from the N0 of buffer B. The bin lies far enough out that the aiding term moves the start",
+        "code by more than half a half chip when the tracker takes the N0 of the later fill instead,",
+        "and the generator checks that the model then does not decode the expected bytes. The",
+        "figures are in the table.",
         "",
         "Cases",
         "-----",
@@ -348,7 +501,7 @@ def readme(lanes, rows):
         "================ ================================================================",
         "``config.hex``   configuration, ring bits 129:0, 33 digits",
         "``samples.hex``  sample N on line N, {i[5:0], q[5:0]}",
-        "``bytes.hex``    expected decoded bytes, empty for search-only cases",
+        "``bytes.hex``    expected decoded bytes, empty for search-only cases and ``sf8192``",
         "``top.hex``      top0 to top3 after the first round, peak_t packing, 0 when not valid",
         "``rounds.hex``   top0 to top3 of every round, ``rounds`` only",
         "``info.hex``     LANES, strobe interval, samples, bytes, drop_count, frame_count,",
@@ -363,7 +516,7 @@ def readme(lanes, rows):
 
 
 def describe(case, values, lanes, summary):
-    frequency = (case.bin + case.offset) * BIN_SPACING
+    frequency = case_frequency(case)
     signal = (f"SF {1 << case.sf_log2}, phase {case.phase}, {frequency / 1000:.3f} kHz "
               f"(bin {case.bin} {case.offset:+.3f}), carrier phase {carrier_phase(case):.2f} rad, "
               f"amplitude {case.amplitude}, noise {case.sigma}, taps {case.taps[0]} {case.taps[1]}")
@@ -382,7 +535,20 @@ def describe(case, values, lanes, summary):
     detections = len(summary["top"])
     result = (f"{summary['samples']} samples, top0 metric {summary['top'][0][0]}, "
               f"{detections} detection{'s' if detections > 1 else ''}")
-    if case.track:
+    if case.signal_from:
+        other, start, aid_term = summary["other"], summary["start"], summary["aid"]
+        figure, _, _ = summary["wrong_n0"][other]
+        result = (f"{summary['samples']} samples, nothing in the first round, acquisition by the round on "
+                  f"N0 {case.signal_from} at sample {summary['acquired']:.1f} with top0 metric "
+                  f"{summary['top'][0][0]} and {detections} detections, buffer A filled again from "
+                  f"sample {other}, aid {aid_term}, code start {(other - case.signal_from) * aid_term / (1 << 21):.2f} "
+                  f"half chip late with N0 {other} and then "
+                  + (f"a frame at correlation {figure}" if figure is not None else "no frame"))
+    if case.grid is not None:
+        result += (f", tracker from sample {summary['start']}, sync word ending at unit {summary['grid']}, "
+                   f"detection at unit {summary['detected']} with figure {summary['figure']}, frame open after "
+                   f"unit {summary['opened']}, polarity " + " ".join(f"{p:+d}" for p in summary["polarity"]))
+    elif case.track:
         result += (f", tracker from sample {summary['start']}, {summary['raw_errors']} raw symbol errors, "
                    f"{summary['wrong_bits']} decoded bits wrong, polarity "
                    + " ".join(f"{p:+d}" for p in summary["polarity"]))
@@ -401,9 +567,18 @@ def exact_sync_threshold(values, samples, lanes):
     # the threshold is set to the correlation that opens the first frame, so one less must open it
     reception = receive(samples[0], samples[1], values, lanes, STROBE)
     require(reception.frames, "no frame at the default sync threshold")
-    correlation = abs(sync_correlation(reception.symbols, reception.frames[0].open_symbol))
+    correlation = abs(reception.frames[0].figure)
     require(correlation < 256, f"sync correlation {correlation} does not fit sync_threshold")
     return dict(values, sync_threshold=correlation)
+
+
+def trim_after_open(samples, values, lanes):
+    reception = receive(samples[0], samples[1], values, lanes, STROBE)
+    require(reception.frames, "no frame opens")
+    last = reception.frames[0].opened + UNIT_TAIL
+    require(last < len(reception.units), "the samples end too early")
+    count = reception.units[last].sample + 1
+    return samples[0][:count], samples[1][:count]
 
 
 def build_rounds(case, lanes, out):
@@ -432,7 +607,9 @@ def build(case, lanes, out):
     values = case_configuration(case, lanes)
     blocks = payloads(case) if case.track else []
     samples, sync_ends = transmission(case, lanes, blocks)
-    require(len(samples[0]) <= 1 << 19, "too many samples for the testbench")
+    if case.grid is not None:
+        samples = trim_after_open(samples, values, lanes)
+    require(len(samples[0]) <= MAX_SAMPLES, "too many samples for the testbench")
     if case.sync_exact:
         values = exact_sync_threshold(values, samples, lanes)
 

@@ -6,8 +6,8 @@ import numpy as np
 
 from coding import BLOCK_SYMBOLS, deinterleave, sync_symbols, viterbi_block
 from configuration import segment_log2, spreading_log2
-from spreading import (COS_TABLE, PHASE_MASK, SIN_TABLE, WINDOW, aid, bin_increment, derotate,
-                       gold_chips, magnitude, magnitude_array, signed, template)
+from spreading import (CODE_CHIPS, COS_TABLE, PHASE_MASK, SIN_TABLE, WINDOW, aid, bin_increment,
+                       derotate, gold_chips, magnitude, magnitude_array, signed, template)
 
 CODE_MASK = (1 << 32) - 1
 ACCUMULATOR_BITS = 24
@@ -16,6 +16,9 @@ LIST_LENGTH = 4
 HANDOVER_GAP = 256
 TRACK_ALIGN = 4096
 HANDOVER_MARGIN = 64
+INTERVAL_CHIPS = 256
+SOFT_LIMIT = 7
+SYNC_LENGTH = 32
 
 
 @dataclass
@@ -29,28 +32,51 @@ class Peak:
 
 
 @dataclass
-class Symbol:
+class Unit:
     sample: int
-    soft: int
+    total: int
     locked: bool
+
+
+@dataclass
+class Interval:
+    sample: int
     prompt_i: int
     prompt_q: int
+    lock: int
+    increment: int
 
 
 @dataclass
 class Frame:
     polarity: int
-    open_symbol: int
+    detected: int
+    grid: int
+    opened: int
+    figure: int
+    correlation: int
     blocks: list = field(default_factory=list)
     aborted: bool = False
+
+
+@dataclass
+class Round:
+    first_count: int
+    start: float
+    end: float
+    top: list
+    passes: list
 
 
 @dataclass
 class Reception:
     top: list
     passes: list
+    rounds: list = field(default_factory=list)
+    fills: list = field(default_factory=list)
+    first_count: int = None
     start: int = None
-    symbols: list = field(default_factory=list)
+    units: list = field(default_factory=list)
     lost_lock: bool = False
     frames: list = field(default_factory=list)
     decoded: bytes = b""
@@ -133,8 +159,7 @@ def search_rounds(samples_i, samples_q, values, lanes, count):
     return rounds
 
 
-def tracker_start(first_count, lanes, passes, strobe):
-    acquisition = first_count + 2047 + round_cycles(lanes, passes) / strobe
+def start_count(acquisition):
     earliest = acquisition + HANDOVER_GAP
     start = math.ceil(earliest / TRACK_ALIGN) * TRACK_ALIGN
     distance = min(start - earliest, earliest - (start - TRACK_ALIGN))
@@ -144,15 +169,57 @@ def tracker_start(first_count, lanes, passes, strobe):
     return start
 
 
-def track(samples_i, samples_q, start, first_count, peak, values):
+def tracker_start(first_count, lanes, passes, strobe):
+    return start_count(first_count + WINDOW - 1 + round_cycles(lanes, passes) / strobe)
+
+
+def next_fill(free, capture_idle):
+    # a buffer freed close to a multiple of 2048 may or may not catch that sample
+    if free > capture_idle - HANDOVER_MARGIN:
+        distance = min(free % WINDOW, WINDOW - free % WINDOW)
+        if distance < HANDOVER_MARGIN:
+            raise ValueError(f"a buffer is freed at sample {free:.1f}, within {HANDOVER_MARGIN} samples "
+                             f"of a capture start, so its next first sample count is not predictable")
+    return max(math.ceil(free / WINDOW) * WINDOW, capture_idle)
+
+
+def round_times(duration):
+    # the buffers alternate, so a freed buffer also waits for the fill of the other one
+    fills = [0, WINDOW]
+    end = None
+    index = 0
+    while True:
+        full = fills[index] + WINDOW - 1
+        begin = full if end is None else max(full, end)
+        end = begin + duration
+        yield fills[index], begin, end, fills
+        fills.append(next_fill(end, fills[index + 1] + WINDOW))
+        index += 1
+
+
+def search_schedule(samples_i, samples_q, values, lanes, strobe):
+    duration = round_cycles(lanes, len(pass_list(values, lanes))) / strobe
+    rounds = []
+    for first_count, begin, end, fills in round_times(duration):
+        if first_count + WINDOW > len(samples_i):
+            break
+        buffer = slice(first_count, first_count + WINDOW)
+        top, passes = search_round(samples_i[buffer], samples_q[buffer], values, lanes)
+        rounds.append(Round(first_count, begin, end, top, passes))
+        if not values["track_en"] or top:
+            break
+    return rounds, list(fills)
+
+
+def track(samples_i, samples_q, start, first_count, peak, values, trace=None):
     signs = [1 - 2 * int(chip) for chip in gold_chips(values["code_tap_a"], values["code_tap_b"])]
     cosine = [int(value) for value in COS_TABLE]
     sine = [int(value) for value in SIN_TABLE]
     samples_i = np.asarray(samples_i).tolist()
     samples_q = np.asarray(samples_q).tolist()
-    sf_log2 = spreading_log2(values)
-    period = min(1 << sf_log2, 1024)
-    periods_per_symbol = max((1 << sf_log2) >> 10, 1)
+    spreading = 1 << spreading_log2(values)
+    interval = min(spreading, INTERVAL_CHIPS)
+    unit = min(spreading, CODE_CHIPS)
 
     increment = bin_increment(peak.bin, values["bin_step"])
     elapsed = start - first_count
@@ -163,29 +230,23 @@ def track(samples_i, samples_q, start, first_count, peak, values):
     locked = False
     started = False
     previous_chip = None
-    periods_since_lock = None
     accumulators = [0] * 6
-    symbols = []
+    unit_sum = 0
+    units = []
 
     for sample in range(start, len(samples_i)):
         half_chip = code >> 21
         chip = half_chip >> 1
 
-        # symbol start
-        boundary = (chip % period == 0 and previous_chip is not None
-                    and previous_chip % period != 0)
+        # interval start
+        boundary = (chip % interval == 0 and previous_chip is not None
+                    and previous_chip % interval != 0)
         previous_chip = chip
-        symbol_start = boundary
-        if boundary and locked and periods_per_symbol > 1:
-            if periods_since_lock is None:
-                periods_since_lock = 0
-            symbol_start = periods_since_lock % periods_per_symbol == 0
-            periods_since_lock += 1
 
         code_step = 0
         carrier_step = 0
         increment_step = 0
-        if symbol_start and started:
+        if boundary and started:
             early_i, early_q, prompt_i, prompt_q, late_i, late_q = (
                 signed(value, ACCUMULATOR_BITS) for value in accumulators)
             early = magnitude(early_i, early_q)
@@ -200,15 +261,18 @@ def track(samples_i, samples_q, start, first_count, peak, values):
             else:
                 lock = max(lock - 1, 0)
             if lock == 15:
-                if not locked:
-                    periods_since_lock = None
                 locked = True
+            if trace is not None:
+                trace.append(Interval(sample, prompt_i, prompt_q, lock,
+                                      (increment + increment_step) & PHASE_MASK))
             if lock == 0:
-                return symbols, True
+                return units, True
 
-            soft = min(max(prompt_i >> values["soft_shift"], -7), 7)
-            symbols.append(Symbol(sample, soft, locked, prompt_i, prompt_q))
-        if symbol_start:
+            unit_sum = signed(unit_sum + prompt_i, ACCUMULATOR_BITS)
+            if chip % unit == 0:
+                units.append(Unit(sample, unit_sum, locked))
+                unit_sum = 0
+        if boundary:
             started = True
             accumulators = [0] * 6
 
@@ -228,68 +292,150 @@ def track(samples_i, samples_q, start, first_count, peak, values):
         accumulators[4] += derotated_i * late_sign
         accumulators[5] += derotated_q * late_sign
 
-        # advance with the increment held before this symbol's loop update
+        # advance with the increment held before this interval's loop update
         carrier = (carrier + increment + carrier_step) & PHASE_MASK
         code = (code + (1 << 21) + code_aid + code_step) & CODE_MASK
         if increment_step:
             increment = (increment + increment_step) & PHASE_MASK
             code_aid = aid(increment)
 
-    return symbols, False
+    return units, False
 
 
-def sync_correlation(symbols, index):
-    window = [0] * 32 + [symbol.soft for symbol in symbols[:index + 1]]
-    return sum(soft * weight for soft, weight in zip(window[-32:], sync_symbols()))
+def unit_log2(values):
+    return max(spreading_log2(values) - 10, 0)
 
 
-def frame_sync(symbols, values, lost_lock):
-    pattern = sync_symbols()
-    window = deque([0] * 32, maxlen=32)
-    frames = []
-    frame = None
-    block = []
-    for index, symbol in enumerate(symbols):
-        if frame is not None:
-            block.append(symbol.soft * frame.polarity)
-            if len(block) == BLOCK_SYMBOLS:
-                frame.blocks.append(block)
-                block = []
-                if len(frame.blocks) == values["frame_blocks"] + 1:
-                    frame = None
-            window.append(symbol.soft)
-            continue
+def saturate(value):
+    return min(max(value, -SOFT_LIMIT), SOFT_LIMIT)
 
-        window.append(symbol.soft)
-        if not symbol.locked:
-            continue
-        correlation = sum(soft * weight for soft, weight in zip(window, pattern))
-        if abs(correlation) >= values["sync_threshold"]:
-            frame = Frame(1 if correlation >= 0 else -1, index)
-            frames.append(frame)
-    if frame is not None and lost_lock:
-        frame.aborted = True
-    return frames
+
+@dataclass
+class Judging:
+    detected: int
+    figure: int
+    best: int
+    correlation: int
+
+
+class FrameSynchronizer:
+    def __init__(self, log2_units, soft_shift, values):
+        self.log2_units = log2_units
+        self.units = 1 << log2_units
+        self.soft_shift = soft_shift
+        self.unit_shift = max(soft_shift - log2_units, 0)
+        self.values = values
+        self.weights = [weight for weight in reversed(sync_symbols()) for _ in range(self.units)]
+        self.locked = False
+        self.count = 0
+        self.frame = None
+        self.frames = []
+        self.events = []
+        self.start()
+
+    def start(self):
+        assert not self.locked, "the tracker starts with locked low"
+        self.recent = deque([0] * self.units, maxlen=self.units)
+        self.history = deque([0] * (SYNC_LENGTH * self.units), maxlen=SYNC_LENGTH * self.units)
+        self.judging = None
+
+    def stop(self):
+        self.judging = None
+        if self.frame is not None:
+            self.frame.aborted = True
+            self.frame = None
+            self.events.append(("abort",))
+
+    def unit(self, locked, total):
+        index = self.count
+        self.count += 1
+        if self.locked and not locked:
+            self.stop()
+        self.locked = locked
+
+        # symbol sum and unit soft value
+        total = signed(total, ACCUMULATOR_BITS)
+        self.recent.append(total)
+        soft = saturate(sum(self.recent) >> self.soft_shift)
+        self.history.appendleft(saturate(total >> self.unit_shift))
+
+        if self.frame is not None:
+            if (index - self.frame.grid) % self.units == 0:
+                self.deliver(soft)
+            return
+        if not locked:
+            return
+
+        correlation = self.correlation()
+        if self.judging is None:
+            figure = correlation >> self.log2_units
+            if abs(figure) < self.values["sync_threshold"]:
+                return
+            self.judging = Judging(index, figure, index, correlation)
+        elif abs(correlation) > abs(self.judging.correlation):
+            self.judging.best = index
+            self.judging.correlation = correlation
+        if index == self.judging.detected + self.units - 1:
+            self.open(index)
+
+    def correlation(self):
+        # the newest unit meets the last bit sent
+        return sum(weight * value for weight, value in zip(self.weights, self.history))
+
+    def open(self, index):
+        judging = self.judging
+        self.judging = None
+        polarity = 1 if judging.correlation >= 0 else -1
+        self.frame = Frame(polarity, judging.detected, judging.best, index, judging.figure,
+                           judging.correlation)
+        self.frame_blocks = self.values["frame_blocks"] + 1
+        self.block = []
+        self.frames.append(self.frame)
+        self.events.append(("open", index, polarity))
+
+    def deliver(self, soft):
+        value = soft * self.frame.polarity
+        self.events.append(("symbol", len(self.block), value))
+        self.block.append(value)
+        if len(self.block) < BLOCK_SYMBOLS:
+            return
+        self.frame.blocks.append(self.block)
+        self.block = []
+        if len(self.frame.blocks) == self.frame_blocks:
+            self.frame = None
+            self.events.append(("close",))
+
+
+def frame_sync(units, values, lost_lock):
+    synchronizer = FrameSynchronizer(unit_log2(values), values["soft_shift"], values)
+    for unit in units:
+        synchronizer.unit(unit.locked, unit.total)
+    if lost_lock:
+        synchronizer.stop()
+    return synchronizer.frames
+
+
+def follow(samples_i, samples_q, start, first_count, peak, values):
+    units, lost_lock = track(samples_i, samples_q, start, first_count, peak, values)
+    frames = frame_sync(units, values, lost_lock)
+    decoded = b"".join(viterbi_block(deinterleave(block)) for frame in frames for block in frame.blocks)
+    return units, lost_lock, frames, decoded
 
 
 def receive(samples_i, samples_q, values, lanes, strobe):
     if not values["search_en"]:
         return Reception([], [])
 
-    first_count = 0
-    buffer = slice(first_count, first_count + WINDOW)
-    top, passes = search_round(samples_i[buffer], samples_q[buffer], values, lanes)
-    reception = Reception(top, passes)
-    if not (values["track_en"] and top):
+    rounds, fills = search_schedule(samples_i, samples_q, values, lanes, strobe)
+    if not rounds:
+        return Reception([], [])
+    reception = Reception(rounds[0].top, rounds[0].passes, rounds, fills)
+    acquiring = rounds[-1]
+    if not (values["track_en"] and acquiring.top):
         return reception
 
-    reception.start = tracker_start(first_count, lanes, len(passes), strobe)
-    reception.symbols, reception.lost_lock = track(samples_i, samples_q, reception.start,
-                                                   first_count, top[0], values)
-    reception.frames = frame_sync(reception.symbols, values, reception.lost_lock)
-    decoded = b""
-    for frame in reception.frames:
-        for block in frame.blocks:
-            decoded += viterbi_block(deinterleave(block))
-    reception.decoded = decoded
+    reception.first_count = acquiring.first_count
+    reception.start = start_count(acquiring.end)
+    reception.units, reception.lost_lock, reception.frames, reception.decoded = follow(
+        samples_i, samples_q, reception.start, reception.first_count, acquiring.top[0], values)
     return reception

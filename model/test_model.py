@@ -1,15 +1,19 @@
 import math
 import random
+from pathlib import Path
 
 import numpy as np
 import pytest
 
-from coding import (BLOCK_BYTES, deinterleave, encode_block, interleave, viterbi_block)
+from coding import (BLOCK_BYTES, deinterleave, encode_block, interleave, sync_symbols, viterbi_block)
 from configuration import configuration
 from make_cases import BIN_SPACING, LOCK_SYMBOLS, LOOP_GAINS
-from receiver import Peak, frame_sync, judge, lane_metrics, pass_cycles, round_cycles, search_round, track
-from spreading import (WINDOW, bin_increment, derotate, gold_chips, magnitude, template)
-from transmitter import channel, chip_position, frame_symbols
+from make_unit_cases import CASES as UNIT_CASES_LIST
+from make_unit_cases import read_folder, replay
+from receiver import (FrameSynchronizer, Peak, frame_sync, judge, lane_metrics, pass_cycles, round_cycles,
+                      search_round, track)
+from spreading import (WINDOW, bin_increment, derotate, gold_chips, magnitude, signed, template)
+from transmitter import CARRIER, SAMPLE_RATE, channel, chip_position, frame_symbols, preamble
 
 
 def octal_head(chips):
@@ -163,3 +167,125 @@ def test_tracker_locks_at_every_carrier_phase(offset):
         if lost_lock or len(frames) != 1 or decoded != payload:
             failures.append((step * 22.5, lost_lock, len(frames)))
     assert failures == []
+
+
+PERIOD_GAINS = dict(dll_shift=6, pll_shift_p=2, pll_shift_i=4)
+CENTRE_BIN = 3
+CODE_PHASE = 1111
+
+
+def period_signal(units, count, error, first_period, symbols, seed):
+    # symbols of `units` code periods each, the first starting at code period first_period
+    frequency = CENTRE_BIN * BIN_SPACING + error
+    periods = [symbol for symbol in symbols for _ in range(units)]
+    i, q = channel(periods, first_period, count, gold_chips(2, 6), 1024, CODE_PHASE, 4, frequency,
+                   0.3 + seed, 8, seed)
+    return i, q, frequency
+
+
+@pytest.mark.parametrize("error", [250.0, -250.0])
+def test_loops_pull_in_at_sf8192(error):
+    # tracker at the bin centre and the right code phase, carrier 250 Hz off
+    values = configuration(search_en=1, track_en=1, sf_log2=13, **PERIOD_GAINS)
+    symbols = 42
+    first_period = int(chip_position(1, CODE_PHASE, 0.0)[0] // 1024) - 1
+    i, q, frequency = period_signal(8, symbols * 8 * 2048, error, first_period, preamble(symbols + 2), 7)
+    trace = []
+    units, lost_lock = track(i, q, 0, 0, Peak(0, CENTRE_BIN, CODE_PHASE), values, trace)
+    assert not lost_lock
+    locked_at = next(index for index, unit in enumerate(units) if unit.locked)
+    assert all(unit.locked for unit in units[locked_at:])
+    assert len(units) - locked_at >= 40 * 8
+
+    # the increment ends within a tenth of the error
+    final = signed(trace[-1].increment, 24) * SAMPLE_RATE / (1 << 24)
+    assert abs(final - frequency) < 25.0
+
+
+def unit_stream(units, grid, symbols, level, seed, scale):
+    generator = random.Random(seed)
+    sums = []
+    for index in range(grid + 1 + units * (len(symbols) - 1)):
+        symbol = symbols[(index - grid + units - 1) // units]
+        sums.append(round((symbol * level + generator.gauss(0.0, 0.6)) * scale))
+    return sums
+
+
+@pytest.mark.parametrize("log2_units", [1, 2, 3])
+def test_frame_sync_finds_every_grid(log2_units):
+    units = 1 << log2_units
+    soft_shift = 12
+    scale = 1 << (soft_shift - log2_units)
+    generator = random.Random(log2_units)
+    data = [1 - 2 * generator.randrange(2) for _ in range(40)]
+    sent = preamble(12) + sync_symbols() + data
+    failures = []
+    for grid in range(units):
+        for level, threshold in ((3.5, 80), (20.0, 160)):
+            for polarity in (1, -1):
+                sums = unit_stream(units, grid, [polarity * symbol for symbol in sent], level,
+                                   grid + 10 * polarity, scale)
+                values = configuration(sync_threshold=threshold, frame_blocks=0)
+                synchronizer = FrameSynchronizer(log2_units, soft_shift, values)
+                for index, total in enumerate(sums):
+                    synchronizer.unit(index >= 3, total)
+                frames = synchronizer.frames
+                delivered = [event[2] for event in synchronizer.events if event[0] == "symbol"]
+                if level > 7:
+                    right = delivered == [7 * symbol for symbol in data]
+                else:
+                    right = len(delivered) == len(data) and all(
+                        soft * symbol > 0 for soft, symbol in zip(delivered, data))
+                good = (len(frames) == 1 and frames[0].grid == grid + units * (len(sent) - len(data) - 1)
+                        and frames[0].polarity == polarity and right)
+                if not good:
+                    failures.append((grid, level, polarity, [(frame.grid, frame.polarity) for frame in frames]))
+    assert failures == []
+
+
+def test_frame_grid_one_period_off_at_sf2048():
+    values = configuration(search_en=1, track_en=1, sf_log2=11, soft_shift=13, sync_threshold=80,
+                           **PERIOD_GAINS)
+    peak = Peak(0, CENTRE_BIN, CODE_PHASE)
+    first_period = int(chip_position(1, CODE_PHASE, 0.0)[0] // 1024) - 1
+
+    # where the tracker's first unit ends
+    probe_i, probe_q, frequency = period_signal(1, 3 * 2048, 100.0, first_period, [1] * 6, 3)
+    probe, _ = track(probe_i, probe_q, 0, 0, peak, values)
+    unit_end = round(chip_position(probe[0].sample + 1, CODE_PHASE, frequency)[-1] / 1024)
+
+    # symbols start one period after it, so they end at units 1, 3, 5 and so on
+    begin = unit_end + 1 - 2 * math.ceil((unit_end + 1 - first_period) / 2)
+    generator = random.Random(8)
+    data = [1 - 2 * generator.randrange(2) for _ in range(16)]
+    symbols = preamble(8) + sync_symbols() + data
+    count = (begin + 2 * len(symbols) - 1) * 2048
+    i, q, _ = period_signal(2, count, 100.0, begin, symbols, 3)
+    units, lost_lock = track(i, q, 0, 0, peak, values)
+    frames = frame_sync(units, values, lost_lock)
+    assert not lost_lock and len(frames) == 1
+    sync_end = begin + 2 * (8 + 32)
+    boundary = math.ceil(2048 * sync_end / (1.0 + frequency / CARRIER) + CODE_PHASE - 0.5)
+    assert frames[0].grid % 2 == 1
+    assert abs(units[frames[0].grid].sample - boundary) <= 1
+
+    synchronizer = FrameSynchronizer(1, 13, values)
+    for unit in units:
+        synchronizer.unit(unit.locked, unit.total)
+    delivered = [event[2] for event in synchronizer.events if event[0] == "symbol"]
+    assert len(delivered) >= 10
+    assert all(soft * symbol > 0 for soft, symbol in zip(delivered, data))
+
+
+UNIT_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases" / "frame_sync"
+
+
+def test_frame_sync_unit_cases_read_back():
+    folders = sorted(folder.name for folder in UNIT_CASES.iterdir() if folder.is_dir())
+    assert folders == sorted(case.name for case in UNIT_CASES_LIST)
+    size = 0
+    for name in folders:
+        fields, events, expected = read_folder(UNIT_CASES / name)
+        assert replay(fields, events) == expected, name
+        size += sum(path.stat().st_size for path in (UNIT_CASES / name).iterdir())
+    assert size < 40e6
