@@ -117,7 +117,7 @@ field              bits    reset   meaning
 ================== ======= ======= ==================================================
 
 A ``seg_log2`` below 4 acts as 4 and above 11 as 11. An ``sf_log2`` below 4
-acts as 4. A tap of 0 or above 10 acts as 10.
+acts as 4 and above 13 as 13. A tap of 0 or above 10 acts as 10.
 
 Status fields
 ~~~~~~~~~~~~~

@@ -353,7 +353,7 @@ capture.
 
 ``sf_log2`` and ``soft_shift`` are taken when the tracker starts and hold
 until it stops. ``dll_shift``, ``pll_shift_p``, ``pll_shift_i`` and the code
-taps are taken at interval starts.
+taps are taken at the handover and again at every interval start.
 
 Units
 ~~~~~

@@ -56,4 +56,4 @@ def segment_log2(values):
 
 
 def spreading_log2(values):
-    return max(values["sf_log2"], 4)
+    return min(max(values["sf_log2"], 4), 13)

@@ -47,8 +47,11 @@ module dbb
   logic          track_active;
   logic          track_locked;
   logic          track_lost;
-  logic          sym_valid;
-  logic [3:0]    sym_soft;
+  logic          track_started;
+  logic          unit_valid;
+  logic [23:0]   unit_sum;
+  logic [1:0]    unit_log2;
+  logic [4:0]    unit_soft_shift;
   logic          block_valid;
   logic [3:0]    block_soft;
   logic          block_start;
@@ -120,30 +123,36 @@ module dbb
 
   // tracking and frame
   tracker u_tracker (
-    .clk          (clk),
-    .rst_n        (core_reset_n),
-    .cfg          (cfg),
-    .sample_valid (sample_valid),
-    .sample       (sample),
-    .sample_count (sample_count),
-    .acq_valid    (acq_valid),
-    .acq_bin      (acq_bin),
-    .acq_phase    (acq_phase),
-    .acq_n0       (acq_n0),
-    .active       (track_active),
-    .locked       (track_locked),
-    .lost         (track_lost),
-    .sym_valid    (sym_valid),
-    .sym_soft     (sym_soft)
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .cfg             (cfg),
+    .sample_valid    (sample_valid),
+    .sample          (sample),
+    .sample_count    (sample_count),
+    .acq_valid       (acq_valid),
+    .acq_bin         (acq_bin),
+    .acq_phase       (acq_phase),
+    .acq_n0          (acq_n0),
+    .active          (track_active),
+    .locked          (track_locked),
+    .lost            (track_lost),
+    .started         (track_started),
+    .unit_valid      (unit_valid),
+    .unit_sum        (unit_sum),
+    .unit_log2       (unit_log2),
+    .unit_soft_shift (unit_soft_shift)
   );
 
   frame_sync u_frame_sync (
     .clk             (clk),
     .rst_n           (core_reset_n),
     .cfg             (cfg),
+    .started         (track_started),
     .locked          (track_locked),
-    .sym_valid       (sym_valid),
-    .sym_soft        (sym_soft),
+    .unit_valid      (unit_valid),
+    .unit_sum        (unit_sum),
+    .unit_log2       (unit_log2),
+    .unit_soft_shift (unit_soft_shift),
     .out_valid       (block_valid),
     .out_soft        (block_soft),
     .out_block_start (block_start),

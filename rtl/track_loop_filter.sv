@@ -12,8 +12,6 @@ module track_loop_filter (
   input  logic [3:0]         dll_shift,
   input  logic [3:0]         pll_shift_p,
   input  logic [3:0]         pll_shift_i,
-  input  logic [4:0]         soft_shift,
-  output logic [3:0]         soft_symbol,
   output logic [23:0]        phase_correction,
   output logic [23:0]        increment_correction,
   output logic               in_lock,
@@ -30,15 +28,11 @@ module track_loop_filter (
   logic signed [24:0] costas_error;
   logic [23:0]        prompt_i_size;
   logic [23:0]        prompt_q_size;
-  logic signed [23:0] soft_scaled;
   logic signed [25:0] magnitude_difference;
 
   function automatic logic [23:0] size(input logic signed [23:0] value);
     size = value[23] ? 24'(-value) : 24'(value);
   endfunction
-
-  // soft symbol
-  assign soft_scaled = prompt_i >>> soft_shift;
 
   // carrier loop
   assign phase_correction     = 24'($signed({costas_error, 12'd0}) >>> pll_shift_p);
@@ -58,7 +52,6 @@ module track_loop_filter (
       costas_error    <= '0;
       prompt_i_size   <= '0;
       prompt_q_size   <= '0;
-      soft_symbol     <= '0;
       code_correction <= '0;
     end else begin
       magnitude_stage  <= close;
@@ -76,15 +69,8 @@ module track_loop_filter (
         prompt_q_size <= size(prompt_q);
       end
 
-      // soft symbol, larger and smaller component
+      // larger and smaller component
       if (close) begin
-        if (soft_scaled > 24'sd7) begin
-          soft_symbol <= 4'sd7;
-        end else if (soft_scaled < -24'sd7) begin
-          soft_symbol <= -4'sd7;
-        end else begin
-          soft_symbol <= soft_scaled[3:0];
-        end
         if (early_minor > early_major) begin
           early_major <= early_minor;
           early_minor <= early_major;

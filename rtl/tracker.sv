@@ -16,8 +16,11 @@ module tracker
   output logic        active,
   output logic        locked,
   output logic        lost,
-  output logic        sym_valid,
-  output logic [3:0]  sym_soft
+  output logic        started,
+  output logic        unit_valid,
+  output logic [23:0] unit_sum,
+  output logic [1:0]  unit_log2,
+  output logic [4:0]  unit_soft_shift
 );
 
   typedef enum logic [2:0] {
@@ -40,7 +43,7 @@ module tracker
   logic [3:0]  bit_index;
   logic [10:0] multiplier_word;
 
-  logic [3:0]  symbol_log2;
+  logic [3:0]  spread_log2;
   logic [3:0]  tap_a;
   logic [3:0]  tap_b;
   logic [3:0]  dll_shift;
@@ -51,12 +54,14 @@ module tracker
   logic [11:0] held_sample;
   logic        pending;
   logic [2:0]  step;
-  logic        first_symbol;
+  logic        first_interval;
   logic        have_previous;
-  logic [9:0]  previous_index;
-  logic [2:0]  period_count;
-  logic        symbol_start;
+  logic [7:0]  previous_index;
+  logic        clearing;
   logic        closing;
+  logic        unit_closing;
+  logic [23:0] unit_total;
+  logic        unit_carry;
   logic [3:0]  lock_count;
   logic        chip_early;
   logic        chip_prompt;
@@ -76,9 +81,11 @@ module tracker
   logic [12:0] increment_low_sum;
   logic [11:0] increment_high_sum;
   logic        increment_carry;
+  logic [12:0] unit_low_sum;
+  logic [11:0] unit_high_sum;
   logic [31:0] product_doubled;
   logic [31:0] product_next;
-  logic [3:0]  symbol_log2_next;
+  logic [3:0]  spread_log2_next;
 
   logic        aligned;
   logic        chip_previous;
@@ -89,11 +96,10 @@ module tracker
 
   logic        launch;
   logic [9:0]  index;
-  logic [3:0]  chip_log2;
-  logic [9:0]  chip_mask;
-  logic [3:0]  periods;
-  logic        boundary;
-  logic        start_now;
+  logic [7:0]  interval_mask;
+  logic [9:0]  unit_mask;
+  logic        interval_start;
+  logic        unit_end;
 
   logic signed [7:0]  derotated_i;
   logic signed [7:0]  derotated_q;
@@ -125,26 +131,29 @@ module tracker
   // a spreading factor above 2^13 acts as 2^13
   always_comb begin
     if (cfg.sf_log2 < 4'd4) begin
-      symbol_log2_next = 4'd4;
+      spread_log2_next = 4'd4;
     end else if (cfg.sf_log2 > 4'd13) begin
-      symbol_log2_next = 4'd13;
+      spread_log2_next = 4'd13;
     end else begin
-      symbol_log2_next = cfg.sf_log2;
+      spread_log2_next = cfg.sf_log2;
     end
   end
 
-  // symbol start
-  assign launch    = (state == RUN) && pending && (step == 3'd0) && (aligned || sample_valid);
-  assign index     = code_phase[31:22];
-  assign chip_log2 = (symbol_log2 > 4'd10) ? 4'd10 : symbol_log2;
-  assign chip_mask = 10'((11'd1 << chip_log2) - 11'd1);
-  assign periods   = (symbol_log2 > 4'd10) ? 4'(4'd1 << (symbol_log2 - 4'd10)) : 4'd1;
-  assign boundary  = have_previous && ((index & chip_mask) == 10'd0) && ((previous_index & chip_mask) != 10'd0);
-  assign start_now = boundary && (first_symbol || ({1'b0, period_count} + 4'd1 >= periods));
+  // loop intervals of min(SF, 256) chips, units of min(SF, 1024) chips
+  assign launch         = (state == RUN) && pending && (step == 3'd0) && (aligned || sample_valid);
+  assign index          = code_phase[31:22];
+  assign interval_mask  = (spread_log2 > 4'd8) ? 8'hFF : 8'((9'd1 << spread_log2) - 9'd1);
+  assign unit_mask      = (spread_log2 > 4'd10) ? 10'h3FF : 10'((11'd1 << spread_log2) - 11'd1);
+  assign interval_start = have_previous && ((index[7:0] & interval_mask) == 8'd0) && ((previous_index & interval_mask) != 8'd0);
+  assign unit_end       = interval_start && ((index & unit_mask) == 10'd0);
+
+  assign unit_log2       = (spread_log2 > 4'd10) ? 2'(spread_log2 - 4'd10) : 2'd0;
+  assign unit_soft_shift = soft_shift;
+  assign unit_sum        = unit_total;
 
   // new taps already apply to the chips of the starting sample
-  assign tap_a_now = start_now ? cfg.code_tap_a : tap_a;
-  assign tap_b_now = start_now ? cfg.code_tap_b : tap_b;
+  assign tap_a_now = interval_start ? cfg.code_tap_a : tap_a;
+  assign tap_b_now = interval_start ? cfg.code_tap_b : tap_b;
 
   // code phase, carrier phase and increment are added in two halves on two cycles to keep the
   // carry chains short, and the code index only moves with the upper half
@@ -158,6 +167,9 @@ module tracker
 
   assign increment_low_sum  = {1'b0, carrier_increment[11:0]} + {1'b0, increment_correction[11:0]};
   assign increment_high_sum = carrier_increment[23:12] + increment_correction[23:12] + 12'(increment_carry);
+
+  assign unit_low_sum  = {1'b0, unit_total[11:0]} + {1'b0, prompt_i[11:0]};
+  assign unit_high_sum = unit_total[23:12] + prompt_i[23:12] + 12'(unit_carry);
 
   assign lock_next = in_lock ? ((lock_count == 4'd15) ? 4'd15 : lock_count + 4'd1) : lock_count - 4'd1;
 
@@ -197,7 +209,7 @@ module tracker
     .clk         (clk),
     .rst_n       (rst_n),
     .accumulate  (step == 3'd4),
-    .clear       (symbol_start),
+    .clear       (clearing),
     .derotated_i (derotated_i),
     .derotated_q (derotated_q),
     .chip_early  (chip_early),
@@ -225,8 +237,6 @@ module tracker
     .dll_shift            (dll_shift),
     .pll_shift_p          (pll_shift_p),
     .pll_shift_i          (pll_shift_i),
-    .soft_shift           (soft_shift),
-    .soft_symbol          (sym_soft),
     .phase_correction     (phase_correction),
     .increment_correction (increment_correction),
     .in_lock              (in_lock),
@@ -247,7 +257,7 @@ module tracker
       code_carry        <= 1'b0;
       phase_carry       <= 1'b0;
       increment_carry   <= 1'b0;
-      symbol_log2       <= 4'd4;
+      spread_log2       <= 4'd4;
       tap_a             <= 4'd2;
       tap_b             <= 4'd6;
       dll_shift         <= 4'd8;
@@ -257,12 +267,14 @@ module tracker
       held_sample       <= '0;
       pending           <= 1'b0;
       step              <= '0;
-      first_symbol      <= 1'b0;
+      first_interval    <= 1'b0;
       have_previous     <= 1'b0;
       previous_index    <= '0;
-      period_count      <= '0;
-      symbol_start      <= 1'b0;
+      clearing          <= 1'b0;
       closing           <= 1'b0;
+      unit_closing      <= 1'b0;
+      unit_total        <= '0;
+      unit_carry        <= 1'b0;
       lock_count        <= '0;
       chip_early        <= 1'b0;
       chip_prompt       <= 1'b0;
@@ -270,10 +282,17 @@ module tracker
       active            <= 1'b0;
       locked            <= 1'b0;
       lost              <= 1'b0;
-      sym_valid         <= 1'b0;
+      started           <= 1'b0;
+      unit_valid        <= 1'b0;
     end else begin
-      lost      <= 1'b0;
-      sym_valid <= 1'b0;
+      lost       <= 1'b0;
+      started    <= 1'b0;
+      unit_valid <= 1'b0;
+
+      // the unit sum is read while unit_valid is high
+      if (unit_valid) begin
+        unit_total <= '0;
+      end
 
       // first sample after the handover fixes the start count
       if ((state == SCALE || state == SETTLE) && !start_known && sample_valid) begin
@@ -292,17 +311,15 @@ module tracker
             bit_index         <= 4'd10;
             multiplier_word   <= {{5{acq_bin[5]}}, acq_bin};
             start_known       <= 1'b0;
-            symbol_log2       <= symbol_log2_next;
             tap_a             <= cfg.code_tap_a;
             tap_b             <= cfg.code_tap_b;
             dll_shift         <= cfg.dll_shift;
             pll_shift_p       <= cfg.pll_shift_p;
             pll_shift_i       <= cfg.pll_shift_i;
-            soft_shift        <= cfg.soft_shift;
             pending           <= 1'b0;
-            first_symbol      <= 1'b1;
+            first_interval    <= 1'b1;
             have_previous     <= 1'b0;
-            period_count      <= '0;
+            unit_total        <= '0;
             lock_count        <= 4'd8;
           end
         end
@@ -351,6 +368,9 @@ module tracker
           if (sample_valid && sample_count == {start_block, 12'd0}) begin
             held_sample <= sample;
             pending     <= 1'b1;
+            started     <= 1'b1;
+            spread_log2 <= spread_log2_next;
+            soft_shift  <= cfg.soft_shift;
             state       <= RUN;
           end
         end
@@ -367,29 +387,34 @@ module tracker
             step <= (step == 3'd6) ? 3'd0 : step + 3'd1;
           end
 
-          // per sample: chips and symbol timing
+          // per sample: chips and interval timing
           if (launch) begin
             step           <= 3'd1;
             chip_prompt    <= chip_current;
             chip_early     <= code_phase[21] ? chip_next : chip_current;
             chip_late      <= code_phase[21] ? chip_current : chip_previous;
-            previous_index <= index;
+            previous_index <= index[7:0];
             have_previous  <= 1'b1;
-            symbol_start   <= start_now;
-            closing        <= start_now && !first_symbol;
-            if (boundary) begin
-              period_count <= start_now ? 3'd0 : period_count + 3'd1;
+            clearing       <= interval_start;
+            closing        <= interval_start && !first_interval;
+            unit_closing   <= unit_end && !first_interval;
+            if (interval_start) begin
+              first_interval <= 1'b0;
+              tap_a          <= cfg.code_tap_a;
+              tap_b          <= cfg.code_tap_b;
+              dll_shift      <= cfg.dll_shift;
+              pll_shift_p    <= cfg.pll_shift_p;
+              pll_shift_i    <= cfg.pll_shift_i;
             end
-            if (start_now) begin
-              first_symbol <= 1'b0;
-              symbol_log2  <= symbol_log2_next;
-              tap_a        <= cfg.code_tap_a;
-              tap_b        <= cfg.code_tap_b;
-              dll_shift    <= cfg.dll_shift;
-              pll_shift_p  <= cfg.pll_shift_p;
-              pll_shift_i  <= cfg.pll_shift_i;
-              soft_shift   <= cfg.soft_shift;
-            end
+          end
+
+          // unit sum in two halves
+          if (step == 3'd1 && closing) begin
+            unit_total[11:0] <= unit_low_sum[11:0];
+            unit_carry       <= unit_low_sum[12];
+          end
+          if (step == 3'd2 && closing) begin
+            unit_total[23:12] <= unit_high_sum;
           end
 
           // carrier and code advance
@@ -409,11 +434,14 @@ module tracker
             carrier_increment[11:0] <= increment_low_sum[11:0];
             increment_carry         <= increment_low_sum[12];
             lock_count              <= lock_next;
-            sym_valid               <= 1'b1;
             if (lock_next == 4'd15) begin
               locked <= 1'b1;
             end
-            if (lock_next == 4'd0) begin
+
+            // a stop hands over no unit
+            if (lock_next != 4'd0) begin
+              unit_valid <= unit_closing;
+            end else begin
               state   <= IDLE;
               step    <= '0;
               pending <= 1'b0;
