@@ -25,17 +25,17 @@ SOURCES_synth := flow/synth.tcl flow/abc.script flow/rtl_files.py $(RTL_FILES)
 SOURCES_synth_odb := flow/synth_odb.tcl flow/load.tcl
 SOURCES_floorplan := flow/floorplan.tcl $(SDC)
 SOURCES_pdn := flow/pdn.tcl
-SOURCES_global_place := flow/global_place.tcl $(SDC)
-SOURCES_place := flow/place.tcl $(SDC)
-SOURCES_scan := flow/scan.tcl $(SDC)
-SOURCES_cts := flow/cts.tcl $(SDC)
-SOURCES_global_route := flow/global_route.tcl $(SDC)
+SOURCES_global_place := flow/rc_table.tcl flow/global_place.tcl $(SDC)
+SOURCES_place := flow/rc_table.tcl flow/place.tcl $(SDC)
+SOURCES_scan := flow/rc_table.tcl flow/scan.tcl $(SDC)
+SOURCES_cts := flow/rc_table.tcl flow/cts.tcl $(SDC)
+SOURCES_global_route := flow/rc_table.tcl flow/global_route.tcl $(SDC)
 SOURCES_route := flow/detail_route.tcl
-SOURCES_eco := flow/eco.tcl flow/parasitics.tcl $(SDC)
+SOURCES_eco := flow/rc_table.tcl flow/eco.tcl flow/parasitics.tcl $(SDC)
 SOURCES_gds := flow/stream_gds.py
 SOURCES_views := flow/views.tcl $(SDC)
-SOURCES_report := flow/report.tcl $(SDC)
-SOURCES_clock_report := flow/clock_report.tcl $(SDC)
+SOURCES_report := flow/rc_table.tcl flow/report.tcl $(SDC)
+SOURCES_clock_report := flow/rc_table.tcl flow/clock_report.tcl $(SDC)
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)

@@ -67,10 +67,10 @@ $(CHECK_OUT)/rc_layers.tsv: $(ROUTED_ODB) checks/rc_layers.tcl
 		> $(CHECK_OUT)/rc_layers.log 2>&1 || { tail -20 $(CHECK_OUT)/rc_layers.log; exit 1; }
 
 check-rc: $(CHECK_OUT)/rc_layers.tsv
-	python3 checks/rc_fit.py --layers $< --rc build/kit/rc.tcl
+	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl
 
 rc-fit: $(CHECK_OUT)/rc_layers.tsv
-	python3 checks/rc_fit.py --layers $< --rc build/kit/rc.tcl --write checks/rc_table.tcl --source $(ROUTED_ODB)
+	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl --write flow/rc_table.tcl --source $(ROUTED_ODB)
 
 test-rc:
 	@mkdir -p $(CHECK_OUT)

@@ -90,12 +90,17 @@ def main():
     if not before:
         fail(f"no layer of {args.layers} has both extracted capacitance and an entry in {args.rc}")
 
-    # fit: extracted per routed micron, in the table's units (kohm/um, pF/um)
+    # Fit: extracted per micron of global route, in the table's units (kohm/um,
+    # pF/um), since the flow multiplies the table by global-route lengths. The
+    # placement estimate's single wire RC is the same ratio over all layers.
     fitted = dict(table)
     for layer, (global_um, routed_um, cap_ff, res_ohm) in totals.items():
-        if routed_um > 0 and cap_ff > 0:
-            fitted[layer] = (res_ohm / routed_um / 1000.0, cap_ff / routed_um / 1000.0)
+        if global_um > 0 and cap_ff > 0:
+            fitted[layer] = (res_ohm / global_um / 1000.0, cap_ff / global_um / 1000.0)
     after = compare(totals, fitted)
+    all_global = sum(values[0] for values in totals.values())
+    signal_rc = (sum(values[3] for values in totals.values()) / all_global / 1000.0,
+                 sum(values[2] for values in totals.values()) / all_global / 1000.0)
 
     print(f"rc_fit: {long_nets} of {all_nets} routed nets longer than {args.min_length:g} um, table {args.rc}")
     print(f"{'layer':<8} {'global um':>11} {'routed um':>11} {'estimate fF':>12} {'extracted fF':>13} "
@@ -117,7 +122,8 @@ def main():
         for layer in sorted(fitted):
             resistance, capacitance = fitted[layer]
             lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
-        lines += other
+        lines.append(f"set_wire_rc -signal -resistance {signal_rc[0]:.5E} -capacitance {signal_rc[1]:.5E}")
+        lines += [line for line in other if not line.startswith("set_wire_rc -signal")]
         Path(args.write).write_text("\n".join(lines) + "\n")
         print(f"rc_fit: fitted table written to {args.write}")
 

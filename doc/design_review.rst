@@ -134,6 +134,53 @@ case. The table keeps the result. Bench runs are named by their plusargs
        locked figure is a ceiling against a runaway netlist. The estimate is
        held by the LANES sizing rule and recorded at every synthesis.
      - first synthesis run in ``runs/``: cell count against 31,000
+   * - 14
+     - At spreading factors of 2,048 to 8,192 a symbol spans 2 to 8 code
+       periods, but the code repeats every period, so nothing finds the
+       period that starts a symbol. A tracker that starts four periods late
+       at SF 8,192 sums halves of neighbouring symbols, which cancel, and
+       the sync word is missed.
+     - serious
+     - The tracker hands out one sum a code period (a unit), and frame
+       synchronization tests the M grids over M units against the sync word,
+       with unit-wise soft values so that saturation cannot hide the right
+       grid (specification, Units and Frame synchronization).
+     - frame_sync unit bench: every grid offset at M = 2, 4 and 8; bench
+       ``sf8192``; model tests at M = 2, 4, 8 and end to end at SF 2,048
+   * - 15
+     - A peak listed from one capture could be combined with the first-sample
+       count of a later capture, so the tracker would start far off, and equal
+       (bin, phase) pairs of different captures would be merged.
+     - serious (for the plan)
+     - Already excluded by the design: the list is cleared at every round
+       start, a round searches one buffer, and the handover takes that
+       buffer's count. Captures start on multiples of 2,048 samples, so a
+       wrong count could only move the start by its code Doppler term.
+     - bench ``second_buffer``: acquisition on the second buffer after the
+       first was filled again, exact sync threshold
+   * - 16
+     - A core reset of 10 ns just after a ``ring_clk`` edge can pass between
+       two samples of the ring's synchronizer of the core reset state, so
+       the ring would never resend the configuration.
+     - serious (for the plan)
+     - Already excluded by the design: the core asks for the configuration
+       with a flag in its first status transfer after reset, set by the reset
+       itself and cleared only when that transfer is acknowledged
+       (specification, Control ring).
+     - bench ``core_reset``: 10 ns core reset 1 ns after a ``ring_clk``
+       edge, gain back to the programmed value
+   * - 17
+     - The loops updated once a symbol, so at SF 8,192 a 250 Hz residual
+       carrier error turns the carrier twice between updates and neither
+       loop gets a usable error signal.
+     - serious
+     - The loops update every min(SF, 256) chips, and a symbol is the sum of
+       the phase-corrected interval sums (specification, Loop intervals).
+     - model tests at +250 and -250 Hz and SF 8,192; bench ``sf8192``
+
+A second review of the plan, made after the first layout, found cases 14 to
+17. Cases 15 and 16 were already excluded by the specification and the RTL,
+and directed tests now show it.
 
 Lesser remarks were taken into the specification:
 

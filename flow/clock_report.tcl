@@ -14,7 +14,7 @@ if {$routed} {
   source flow/parasitics.tcl
   read_routed_parasitics build/dbb/logs/$stage.clock.spef
 } else {
-  source build/kit/rc.tcl
+  source flow/rc_table.tcl
   estimate_parasitics -placement
 }
 

@@ -4,7 +4,7 @@ read_db build/dbb/6_2_drt.odb
 set ::clock_tree_built 1
 read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
-source build/kit/rc.tcl
+source flow/rc_table.tcl
 set_kit_dont_use
 set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer
 set block [ord::get_db_block]

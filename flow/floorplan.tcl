@@ -21,16 +21,16 @@ proc area_of {pattern} {
   return $area
 }
 
-# outline
-set utilization 0.52
-set aspect 5.0
+# The outline was fixed at RTL freeze from the frozen RTL's synthesized cell
+# area (868,089 um2) and the macro area (519,249 um2) at 52% starting
+# utilization and an aspect of 5:1. It stays fixed, so a later change shows
+# as a change of utilization.
 set site_width 0.48
 set row_height 3.78
 set cell_area [area_of sg13g2_*]
 set macro_area [area_of RM_IHPSG13_*]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_target * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+set core_width 3652.32
+set core_height 729.54
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -47,6 +47,7 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set middle [expr {($core_x0 + $core_x1) / 2}]
 set start_utilization [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um, die_area_um2 %.0f, utilization %.1f%%" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
   [expr {$die_width * $die_height}] [expr {100 * $start_utilization}]]

@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db build/dbb/3_pdn.odb
 read_constraints func
-source build/kit/rc.tcl
+source flow/rc_table.tcl
 
 # scan_en and test_mode stay free in the flow, so that the test paths are timed as well
 unset_case_analysis [get_ports {scan_en test_mode}]

@@ -2,7 +2,7 @@ source flow/load.tcl
 read_db build/dbb/5_2_cts.odb
 set ::clock_tree_built 1
 read_constraints func
-source build/kit/rc.tcl
+source flow/rc_table.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_kit_dont_use
 set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer

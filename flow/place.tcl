@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db build/dbb/4_1_place_gp.odb
 read_constraints func
-source build/kit/rc.tcl
+source flow/rc_table.tcl
 
 # scan_en and test_mode stay free in the flow, so that their nets are buffered and
 # the test paths are repaired as well

@@ -23,11 +23,11 @@ if {$routed} {
   read_routed_parasitics build/dbb/logs/$stage.$mode.spef
   set parasitics "extracted parasitics"
 } elseif {$guided} {
-  source build/kit/rc.tcl
+  source flow/rc_table.tcl
   estimate_parasitics -global_routing
   set parasitics "global-route parasitics"
 } elseif {$placed} {
-  source build/kit/rc.tcl
+  source flow/rc_table.tcl
   estimate_parasitics -placement
   set parasitics "placement parasitics"
 } else {
