@@ -76,7 +76,7 @@ if {$step eq "clock"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     puts $out "parasitics extracted"
   } else {
-    source build/kit/rc.tcl
+    source flow/rc_table.tcl
     estimate_parasitics -placement
     puts $out "parasitics placement"
   }
