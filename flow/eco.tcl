@@ -110,10 +110,11 @@ if {$setup_wns < 0 || [llength $overloaded]} {
   set changed [llength $resized]
   global_route -end_incremental
 
-  # Only the nets on resized cells lose their wires and are routed again. If the
-  # router stops on the old wires (diagonal stubs at SRAM pins, DRT-1010, were
-  # seen after an incremental global route), every signal wire is taken up and
-  # the block is routed again from its guides.
+  # Only the nets on resized cells lose their wires and are routed again, with
+  # every net on an SRAM pin or a port. The router reads its own off-grid pin
+  # access there back as diagonal wires and stops (DRT-1010). If it stops all
+  # the same, every signal wire is taken up and the block is routed again from
+  # its guides.
   set touched {}
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
@@ -123,12 +124,29 @@ if {$setup_wns < 0 || [llength $overloaded]} {
       }
     }
   }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets on resized cells to route again"
+  puts "eco: [dict size $touched] nets on resized cells, SRAM pins and ports to route again"
   if {[catch {detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1} message]} {
     puts "eco: the router stopped on the kept wires ($message), so every net is routed again"
     foreach net [$block getNets] {
