@@ -192,6 +192,10 @@ report_clock_latency -clocks {clk ring_clk}
 
 # setup at both corners, then hold with a margin
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.04
 detailed_placement
 optimize_mirroring

@@ -37,3 +37,47 @@ proc read_constraints {mode} {
     utl::error FLW 2 "constraints/$mode.sdc names objects that do not exist:\n[join $missing \n]"
   }
 }
+
+# repair_timing can string dozens of rebuffer cells in a row on one path and
+# then fail on it, so chains of three or more are taken out again and the path
+# is left to sizing. remove_buffers with an empty list would strip every
+# buffer, the clock tree too, so it only runs on a list that was found.
+proc remove_rebuffer_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}
+    }] ""]
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  foreach head [dict keys $next] {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= 3} {
+      lappend names {*}$chain
+    }
+  }
+  puts "remove_rebuffer_chains: [llength $names] buffers in chains of three or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

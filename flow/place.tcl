@@ -20,6 +20,10 @@ estimate_parasitics -placement
 
 # setup at both corners, hold after the clock tree
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
