@@ -32,42 +32,75 @@ proc worst_slacks {} {
   return $slacks
 }
 
-# drivers of pins over their slew or capacitance limit
-proc overloaded_drivers {} {
+# pins over their slew or capacitance limit
+proc overloaded_pins {} {
   utl::redirectStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set text [utl::redirectStringEnd]
-  set drivers {}
+  set pins {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    if {[llength $pin]} {
+      dict set pins [get_full_name $pin] $pin
     }
   }
-  return [dict keys $drivers]
+  return [dict values $pins]
+}
+
+proc upsize {cell} {
+  set lib_cell [get_property $cell ref_name]
+  if {![regexp {^(.*_)(\d+)$} $lib_cell -> base strength]} {
+    return
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $strength && [llength [get_lib_cells -quiet */$base$larger]]} {
+      replace_cell $cell $base$larger
+      return
+    }
+  }
+}
+
+# An SRAM pin over its limit gets a buffer beside it, on the pin alone for an
+# input and for all the loads for an output, since the macro cannot be resized.
+proc buffer_macro_pin {pin name} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set macro_box [[$iterm getInst] getBBox]
+  set offset [expr {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ? -6.0 : 6.0}]
+  set net [get_nets -of_objects $pin]
+  if {[get_property $pin direction] eq "input"} {
+    set loads $pin
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -load_pins $loads \
+    -buffer_name $name -net_name ${name}_net -location [list $x [expr {$y + $offset}]]
 }
 
 set before [worst_slacks]
-set setup_wns [tcl::mathfunc::min [lindex $before 0] [lindex $before 2]]
-set hold_wns [tcl::mathfunc::min [lindex $before 1] [lindex $before 3]]
-set overloaded [overloaded_drivers]
-puts [format "eco: setup WNS %.3f ns, hold WNS %.3f ns with extracted parasitics, %d overloaded drivers" \
-  $setup_wns $hold_wns [llength $overloaded]]
-
-# Setup, slew and capacitance are mended by sizing and pin swaps alone, which add no
-# net, so every net keeps the guides of its first route. Buffering missed pins in the
-# old routes (RSZ-0074) and buffer removal crashed in the router's pin grid.
 set changed 0
-if {$setup_wns < 0 || [llength $overloaded]} {
+set inserted 0
+
+# Each round mends setup by sizing and pin swaps, slew and capacitance by one
+# drive strength up or a buffer at an SRAM pin, routes the changed nets again
+# and extracts anew, since a new route can move a pin just over its limit.
+for {set round 1} {$round <= 3} {incr round} {
+  set slacks [worst_slacks]
+  set setup_wns [tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]]
+  set overloaded [overloaded_pins]
+  puts [format "eco round %d: setup WNS %.3f ns, hold WNS %.3f ns, %d pins over their limits" \
+    $round $setup_wns [tcl::mathfunc::min [lindex $slacks 1] [lindex $slacks 3]] [llength $overloaded]]
+  if {$setup_wns >= 0 && ![llength $overloaded]} {
+    break
+  }
   remove_fillers
 
-  # only resized cells may move
+  # only changed and new cells may move
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -78,26 +111,27 @@ if {$setup_wns < 0 || [llength $overloaded]} {
 
   # without an open global route, resizing crashes in the router's callback
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-
-  # each overloaded driver one drive strength up
-  foreach name $overloaded {
-    set cell [get_cells $name]
-    set lib_cell [get_property $cell ref_name]
-    if {[regexp {^(.*_)(\d+)$} $lib_cell -> base strength]} {
-      foreach larger {2 4 8 16} {
-        if {$larger > $strength && [llength [get_lib_cells -quiet */$base$larger]]} {
-          replace_cell $cell $base$larger
-          break
-        }
+  if {$setup_wns < 0} {
+    repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+  set index 0
+  foreach pin $overloaded {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      buffer_macro_pin $pin eco_${round}_buffer_$index
+      incr index
+      incr inserted
+    } else {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        upsize [get_cells -of_objects $driver]
       }
     }
   }
-  set resized {}
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend resized $inst
+      lappend moved $inst
       $inst setPlacementStatus PLACED
     }
   }
@@ -107,16 +141,16 @@ if {$setup_wns < 0 || [llength $overloaded]} {
       $inst setPlacementStatus PLACED
     }
   }
-  set changed [llength $resized]
+  incr changed [llength $moved]
   global_route -end_incremental
 
-  # Only the nets on resized cells lose their wires and are routed again, with
+  # Only the nets on changed cells lose their wires and are routed again, with
   # every net on an SRAM pin or a port. The router reads its own off-grid pin
   # access there back as diagonal wires and stops (DRT-1010). If it stops all
   # the same, every signal wire is taken up and the block is routed again from
   # its guides.
   set touched {}
-  foreach inst $resized {
+  foreach inst $moved {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -146,9 +180,9 @@ if {$setup_wns < 0 || [llength $overloaded]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets on resized cells, SRAM pins and ports to route again"
+  puts "eco round $round: [llength $moved] cells changed or new, [dict size $touched] nets to route again"
   if {[catch {detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1} message]} {
-    puts "eco: the router stopped on the kept wires ($message), so every net is routed again"
+    puts "eco round $round: the router stopped on the kept wires ($message), so every net is routed again"
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -158,14 +192,14 @@ if {$setup_wns < 0 || [llength $overloaded]} {
   }
 
   # antennas, as after the first route
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     detailed_route -output_drc build/dbb/reports/6_4_eco.drc.rpt -verbose 1
   }
   filler_placement $kit_fill_cells
   global_connect
   check_placement -verbose
-  read_routed_parasitics build/dbb/logs/6_4_eco.after.spef
+  read_routed_parasitics build/dbb/logs/6_4_eco.round$round.spef
 }
 
 set after [worst_slacks]
@@ -173,8 +207,8 @@ set stream [open build/dbb/reports/6_4_eco.notes.txt w]
 puts $stream "stage 6_4_eco"
 puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
-puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells resized" \
-  [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed]
+puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d SRAM pin buffers" \
+  [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed $inserted]
 puts $stream "expected setup change before sign-off: 0.0 ns, sign-off extracts the same wires"
 close $stream
 
