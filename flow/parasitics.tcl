@@ -2,13 +2,13 @@
 # back for each corner with 12% more capacitance at slow and 12% less at fast, as
 # sign-off does. extract_parasitics alone annotates one corner of several, which
 # timed slow without wires.
+# Extraction runs in a session of its own on a copy of the database, because
+# extract_parasitics drops the router's patches from the database in memory,
+# and a database written after it breaks the minimum area rules.
 proc read_routed_parasitics {spef} {
-  if {![info exists ::extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner X
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef
+  write_db $spef.odb
+  exec env ODB=$spef.odb SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl > $spef.log 2>@1
+  file delete $spef.odb
   set stream [open $spef]
   set text [read $stream]
   close $stream
