@@ -76,13 +76,13 @@
       "+test=lowsnr",
       "+test=zeros",
       "+test=backpressure",
-      "+test=offbin",
-      "+test=threshold",
+      "+test=offbin,threshold",
       "+test=rounds",
       "+test=core_reset",
-      "+test=config_in_reset",
+      "+test=config_in_reset,ring_reset",
       "+test=frame_reset",
-      "+test=ring_reset"
+      "+test=sf8192",
+      "+test=second_buffer"
     ]
   },
   "spec": "doc/specification.rst",

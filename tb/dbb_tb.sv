@@ -5,7 +5,7 @@ module dbb_tb;
   import dbb_pkg::*;
 
   localparam int RING_BITS = 336;
-  localparam int MAX_SAMPLES = 1 << 19;
+  localparam int MAX_SAMPLES = 1 << 20;
   localparam int MAX_BYTES = 4096;
   localparam int BLOCK_BYTES = 127;
   localparam int WINDOW = 256;
@@ -103,14 +103,26 @@ module dbb_tb;
     $display("bench %s at %.1f ns: %s", test_name, now(), text);
   endfunction
 
+  // one watchdog serves every test of a run, each test moving its deadline
+  realtime watchdog_end = 0.0;
+  real watchdog_limit = 0.0;
+  bit watchdog_running = 1'b0;
+
   task automatic start_watchdog(real limit_ns);
-    fork
-      begin
-        #(limit_ns * UNIT);
-        fail($sformatf("watchdog expired after %.0f ns", limit_ns));
-        finish_run();
-      end
-    join_none
+    watchdog_end = now() + limit_ns;
+    watchdog_limit = limit_ns;
+    if (!watchdog_running) begin
+      watchdog_running = 1'b1;
+      fork
+        begin
+          while (now() < watchdog_end) begin
+            #((watchdog_end - now()) * UNIT);
+          end
+          fail($sformatf("watchdog expired after %.0f ns", watchdog_limit));
+          finish_run();
+        end
+      join_none
+    end
   endtask
 
   // case files
@@ -450,9 +462,11 @@ module dbb_tb;
 
   ring_word_t ring_word;
   status_t status;
+  int status_sample = -1;
 
   task automatic read_status();
     ring_align();
+    status_sample = last_strobe_index;
     ring_read(ring_word);
     status = ring_word[RING_BITS-1:132];
   endtask
@@ -484,9 +498,16 @@ module dbb_tb;
     repeat (4) @(negedge ring_clk);
   endtask
 
+  // a chained test asserts the resets between edges like any other reset
   task automatic power_up();
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    if (rst_n) begin
+      @(negedge clk);
+      #(period / 4.0 * UNIT) rst_n = 1'b0;
+    end
+    if (ring_rst_n) begin
+      @(negedge ring_clk);
+      #(5.0 * UNIT) ring_rst_n = 1'b0;
+    end
     #(200.0 * UNIT);
     @(negedge ring_clk);
     #(5.0 * UNIT) ring_rst_n = 1'b1;
@@ -584,6 +605,47 @@ module dbb_tb;
     state_watch = 1'b0;
   endtask
 
+  // once read high, locked and frame_active stay high, and one frame opens near open_sample
+  localparam int OPEN_EARLY = 16;
+  localparam int OPEN_LATE = 64;
+
+  bit frame_watch = 1'b0;
+  bit seen_locked = 1'b0;
+  bit seen_frame = 1'b0;
+  int open_sample = 0;
+
+  function automatic void watch_frame();
+    if (!frame_watch) begin
+      return;
+    end
+    if (status_sample <= open_sample - OPEN_EARLY && (status.frame_count != 0 || status.frame_active)) begin
+      fail($sformatf("frame open in a status captured at sample %0d, the frame opens at the unit ending near sample %0d",
+                     status_sample, open_sample));
+    end
+    if (status_sample >= open_sample + OPEN_LATE && (status.frame_count != 1 || !status.frame_active)) begin
+      fail($sformatf("frame_count %0d frame_active %b in a status captured at sample %0d, after the unit ending near sample %0d",
+                     status.frame_count, status.frame_active, status_sample, open_sample));
+    end
+    if (status.locked) begin
+      seen_locked = 1'b1;
+    end else if (seen_locked) begin
+      fail("locked fell after it was read high");
+    end
+    if (status.frame_active && !seen_frame) begin
+      note($sformatf("frame first read open in a status captured at sample %0d, unit end near sample %0d",
+                     status_sample, open_sample));
+    end
+    if (status.frame_active) begin
+      seen_frame = 1'b1;
+    end else if (seen_frame) begin
+      fail("frame_active fell after it was read high");
+    end
+    if (status.frame_count > 8'd1 || status.frame_aborts != 0) begin
+      fail($sformatf("frame_count %0d frame_aborts %0d, one frame expected", status.frame_count,
+                     status.frame_aborts));
+    end
+  endfunction
+
   // pass polling for the first round, used while the ring is otherwise idle
   bit first_round_seen = 1'b0;
   bit poll_stop = 1'b0;
@@ -610,6 +672,7 @@ module dbb_tb;
     while (!poll_stop) begin
       read_status();
       watch_search_state();
+      watch_frame();
       judge_first_round(exact_top);
     end
     poll_busy = 1'b0;
@@ -760,6 +823,49 @@ module dbb_tb;
     end
     note($sformatf("%0d bytes taken, frame_count %0d, drop_count %0d", bytes_taken, status.frame_count,
                    status.drop_count));
+  endtask
+
+  // a unit is one code period above SF 1,024, and the case ends 3 units after the unit that opens the frame
+  function automatic int unit_samples();
+    return 2 * (1 << (case_config.sf_log2 > 10 ? 10 : (case_config.sf_log2 < 4 ? 4 : int'(case_config.sf_log2))));
+  endfunction
+
+  task automatic run_frame_open(string name);
+    load_case(name);
+    if (byte_total != 0 || info[5] != 32'd1) begin
+      fail($sformatf("case %s predicts %0d bytes and frame_count %0d, expected none and 1", name, byte_total, info[5]));
+      finish_run();
+    end
+    start_watchdog((real'(sample_total) * strobe + 400000.0) * period);
+    power_up();
+    ring_write(case_config);
+    wait_landed(case_config, "case configuration");
+    watch_case_gain();
+    start_state_watch();
+    frame_watch = 1'b1;
+    seen_locked = 1'b0;
+    seen_frame = 1'b0;
+    open_sample = sample_total - 1 - 3 * unit_samples();
+    start_case_samples(0, sample_total);
+    fork
+      poll_status(1'b1);
+    join_none
+    wait (!sender_busy);
+    stop_polling();
+    end_state_watch(name);
+    if (!first_round_seen) begin
+      fail("no round finished during the run");
+    end
+    read_status();
+    watch_frame();
+    check_final_status(name);
+    if (status.search_state != 2 || !status.locked || !status.frame_active) begin
+      fail($sformatf("%s: search_state %0d locked %b frame_active %b at the end, the frame must be open",
+                     name, status.search_state, status.locked, status.frame_active));
+    end
+    frame_watch = 1'b0;
+    note($sformatf("frame_count %0d, locked %b, frame_active %b after %0d samples", status.frame_count,
+                   status.locked, status.frame_active, sample_total));
   endtask
 
   // long back-pressure in the first frame
@@ -1187,6 +1293,78 @@ module dbb_tb;
     core_reset_release();
     first_strobe_check("short core reset");
     search_after_reset();
+    reset_between_ring_samples();
+  endtask
+
+  // keeps an asynchronous reset edge clear of every clk edge, to avoid a race in simulation
+  function automatic bit near_clk_edge(realtime time_ns);
+    real phase;
+    phase = time_ns / (period / 2.0);
+    phase = (phase - $floor(phase)) * period / 2.0;
+    return phase < 0.5 || phase > period / 2.0 - 0.5;
+  endfunction
+
+  // a 10 ns core reset between two ring_clk edges cannot reach the ring's core_reset bit, so only
+  // the flag of the core's first status transfer can bring the configuration back
+  localparam real PULSE_NS = 10.0;
+  localparam logic [5:0] PULSE_GAIN = 6'd45;
+
+  task automatic reset_between_ring_samples();
+    config_t value;
+    realtime pulse_start;
+
+    value = CONFIG_RESET;
+    value.search_en = 1'b1;
+    value.agc_init = PULSE_GAIN;
+    ring_write(value);
+    wait_landed(value, "configuration before a 10 ns core reset");
+    start_constant(WINDOW + 8, 12'd0);
+    wait (!sender_busy);
+    if (agc_gain !== PULSE_GAIN) begin
+      fail($sformatf("agc_gain %0d before the 10 ns core reset, agc_init %0d written", agc_gain, PULSE_GAIN));
+    end
+
+    do begin
+      @(posedge ring_clk);
+      pulse_start = now() + 1.0;
+    end while (near_clk_edge(pulse_start) || near_clk_edge(pulse_start + PULSE_NS));
+    #(1.0 * UNIT) rst_n = 1'b0;
+    #(PULSE_NS / 2.0 * UNIT);
+    if (agc_gain !== 6'd32) begin
+      fail($sformatf("agc_gain %0d inside a 10 ns core reset, expected 32", agc_gain));
+    end
+    #(PULSE_NS / 2.0 * UNIT) rst_n = 1'b1;
+    note($sformatf("core reset from %.3f to %.3f ns, %.3f ns after a ring_clk edge", pulse_start,
+                   pulse_start + PULSE_NS, 1.0));
+
+    // the resend lands long before the first gain window ends
+    repeat (3) @(negedge clk);
+    for (int n = 0; n < 4600; n++) begin
+      strobe_sample(12'd0);
+      repeat (7) @(negedge clk);
+      if (n < WINDOW - 1 && agc_gain !== 6'd32) begin
+        fail($sformatf("agc_gain %0d after strobe %0d of the first window after a 10 ns core reset, expected 32",
+                       agc_gain, n + 1));
+        break;
+      end
+      if (n > WINDOW && agc_gain !== PULSE_GAIN) begin
+        fail($sformatf("agc_gain %0d after the first window after a 10 ns core reset, the resent agc_init is %0d",
+                       agc_gain, PULSE_GAIN));
+        break;
+      end
+      if (n == 3999) begin
+        read_status();
+        if (status.round_count != 0 || status.search_state != 1) begin
+          fail($sformatf("4000 samples after a 10 ns core reset: round_count %0d search_state %0d, a capture started before the configuration was resent",
+                         status.round_count, status.search_state));
+        end
+      end
+    end
+    read_status();
+    if (status.round_count != 1 || ring_config() !== value || ring_word[131] || ring_word[130]) begin
+      fail($sformatf("4600 samples after a 10 ns core reset: round_count %0d (expected 1), configuration %h, update_pending %b core_reset %b",
+                     status.round_count, ring_config(), ring_word[131], ring_word[130]));
+    end
   endtask
 
   // the configuration is at reset values until the ring resends it, so a strobe right after a core
@@ -1593,12 +1771,37 @@ module dbb_tb;
     stop_sender();
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "none";
+  // a run may chain tests, as in +test=offbin,threshold
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        if (k > first) begin
+          names.push_back(list.substr(first, k - 1));
+        end
+        first = k + 1;
+      end
     end
-    note($sformatf("clk period %.3f ns", period));
-    case (test_name)
+  endfunction
+
+  // bench state that a test leaves behind
+  task automatic clear_bench_state();
+    expect_total = 0;
+    bytes_taken = 0;
+    ready_mode = 0;
+    first_valid_time = -1.0;
+    first_round_seen = 1'b0;
+    state_watch = 1'b0;
+    frame_watch = 1'b0;
+    agc_watch = 1'b0;
+    last_strobe_index = -1;
+    noise_range = 0;
+    case_config = CONFIG_RESET;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_decode("workload", "", 1'b1, 1'b0, 1'b0);
       "phase180": run_decode("phase180", "workload", 1'b0, 1'b0, 1'b1);
       "lowsnr": run_decode("lowsnr", "", 1'b0, 1'b1, 1'b0);
@@ -1611,8 +1814,29 @@ module dbb_tb;
       "frame_reset": run_frame_reset();
       "ring_reset": run_ring_reset();
       "config_in_reset": run_config_in_reset();
-      default: fail("unknown +test");
+      "second_buffer": run_decode("second_buffer", "", 1'b0, 1'b0, 1'b0);
+      "sf8192": run_frame_open("sf8192");
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  initial begin
+    string list;
+    string names [$];
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "";
+    end
+    split_tests(list, names);
+    note($sformatf("clk period %.3f ns", period));
+    if (names.size() == 0) begin
+      fail("no +test given");
+    end
+    foreach (names[k]) begin
+      test_name = names[k];
+      clear_bench_state();
+      run_test(names[k]);
+    end
+    test_name = list;
     finish_run();
   end
 
