@@ -488,8 +488,8 @@ The AGC counts, over windows of 256 accepted samples, the samples whose
 ``max(|i|, |q|)`` is at least 24 (high count) and at least 12 (mid count). At the
 end of a window, with ``agc_en`` at 1, the gain steps down by one (at least 0)
 when the high count is greater than ``agc_high``, else up by one (at most 63)
-when the mid count is less than ``agc_low``. With ``agc_en`` at 0 the gain is
-``agc_init``. ``agc_gain`` is a register output.
+when the mid count is less than ``agc_low``. With ``agc_en`` at 0 the gain takes
+``agc_init`` at each window end. ``agc_gain`` is a register output.
 
 Control ring
 ------------

@@ -93,7 +93,7 @@ CASES = [
          rounds=True),
     Case("sf8192", True, sf_log2=13, seg_log2=9, bin=3, offset=0.064, phase=1111, amplitude=4, sigma=8,
          carrier_seed=55, threshold=6000, frame_sizes=(0,), payload_seed=21, noise_seed=35, soft_shift=15,
-         gains=dict(dll_shift=6, pll_shift_p=2, pll_shift_i=4, sync_threshold=80), grid=5),
+         gains=dict(dll_shift=6, pll_shift_p=2, pll_shift_i=4, sync_threshold=80), grid=5, sync_exact=True),
     Case("second_buffer", True, sf_log2=4, seg_log2=5, bin=31, offset=0.0, phase=1800, amplitude=10, sigma=6,
          carrier_seed=57, threshold=16000, bins=(-1, 3), groups=(-2, 6), bin_step=65535, payload_seed=23,
          noise_seed=37, gains=dict(dll_shift=5), signal_from=WINDOW, sync_exact=True),
