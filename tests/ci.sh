@@ -1,5 +1,6 @@
 #!/bin/bash
-# every landing: model checks, sign-off of the RTL and bench, the flow through
+# every landing: model checks, the frame_sync unit bench, sign-off of the RTL and
+# bench, the flow through
 # global placement, and the early sign-off of the placed database
 set -u
 cd "$(dirname "$0")/.."
@@ -26,6 +27,7 @@ make ci-place > build/ci/flow.log 2>&1 &
 flow_pid=$!
 
 step model python3 -m pytest -q model/test_model.py
+step unit_bench bash tb/frame_sync_bench.sh
 step rtl_signoff signoff run signoff/dbb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 start=$(date +%s)
