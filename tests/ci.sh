@@ -1,7 +1,7 @@
 #!/bin/bash
-# every landing: model checks, the frame_sync unit bench, sign-off of the RTL and
-# bench, the flow through
-# global placement, and the early sign-off of the placed database
+# every landing: model checks, the frame_sync unit bench, sign-off of the RTL
+# and bench, the flow through global placement, and the early sign-off of the
+# placed database
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
