@@ -608,6 +608,8 @@ table), because every unit came out near twice its estimate on this kit, which
 has no full adder cell and a reset pin on every register. ``LANES`` is
 therefore 24, and the planned size of the block is corrected to about 66,000
 placed cells and 960,000 um2 of cell area. The outline follows from that size.
+The frozen RTL, with the frame synchronizer's history of 256 soft values,
+synthesizes to 868,089 um2 of cells and places about 69,500 cells (run 04).
 
 ============================ ================= =================
 unit                         planned cells     synthesized cells
@@ -622,10 +624,21 @@ Floorplan
 ---------
 
 The outline is about 5:1, long axis east-west, between the radio to the south
-and the MCU subsystem to the north. The outline is fixed at RTL freeze from the
-measured cell area at a starting utilization of 52%. The estimate from run 01
-is a die of 3,595.68 x 737.10 um and a core of 3,575.52 x 714.42 um, from
-799,599 um2 of synthesized cells and 519,249 um2 of macros.
+and the MCU subsystem to the north. It was fixed at RTL freeze from the frozen
+RTL's synthesized cell area (868,089 um2, run 04) and the macro area (519,249
+um2) at a starting utilization of 52% (52.1% on the site grid):
+
+=================== ======================
+item                value
+=================== ======================
+die                 3,672.48 x 752.22 um
+core                3,652.32 x 729.54 um
+``die_area_um2``    2,762,513
+core margin         10.08 um east and west, 11.34 um north and south
+=================== ======================
+
+The RTL is frozen from run 04 on. A later change of the RTL needs a reason
+from a report, a review or a failing test, and the outline stays as it is.
 
 - South edge: the four capture macros in a row against the core edge, pins
   facing north, in the order A0 A1, a 60 um gap for ``clk`` and ``rst_n``, B0
