@@ -82,6 +82,43 @@ proc buffer_macro_pin {pin name} {
     -buffer_name $name -net_name ${name}_net -location [list $x [expr {$y + $offset}]]
 }
 
+# output ports driven by logic rather than by a buffer
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+      }
+    }
+  }
+  return $ports
+}
+
+# A buffer beside the port takes the port's net, and the logic drives the buffer.
+proc buffer_port {bterm name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [$bterm getNet]
+  set logic_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  [$buffer findITerm A] connect $logic_net
+  [$buffer findITerm X] connect $port_net
+}
+
 set before [worst_slacks]
 set changed 0
 set inserted 0
@@ -93,9 +130,10 @@ for {set round 1} {$round <= 3} {incr round} {
   set slacks [worst_slacks]
   set setup_wns [tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]]
   set overloaded [overloaded_pins]
-  puts [format "eco round %d: setup WNS %.3f ns, hold WNS %.3f ns, %d pins over their limits" \
-    $round $setup_wns [tcl::mathfunc::min [lindex $slacks 1] [lindex $slacks 3]] [llength $overloaded]]
-  if {$setup_wns >= 0 && ![llength $overloaded]} {
+  set unbuffered [unbuffered_outputs]
+  puts [format "eco round %d: setup WNS %.3f ns, hold WNS %.3f ns, %d pins over their limits, %d output ports without a buffer" \
+    $round $setup_wns [tcl::mathfunc::min [lindex $slacks 1] [lindex $slacks 3]] [llength $overloaded] [llength $unbuffered]]
+  if {$setup_wns >= 0 && ![llength $overloaded] && ![llength $unbuffered]} {
     break
   }
   remove_fillers
@@ -126,6 +164,11 @@ for {set round 1} {$round <= 3} {incr round} {
         upsize [get_cells -of_objects $driver]
       }
     }
+  }
+  foreach bterm $unbuffered {
+    buffer_port $bterm eco_${round}_port_buffer_$index
+    incr index
+    incr inserted
   }
   set moved {}
   foreach inst [$block getInsts] {
@@ -207,7 +250,7 @@ set stream [open build/dbb/reports/6_4_eco.notes.txt w]
 puts $stream "stage 6_4_eco"
 puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f ns (slow / fast)" \
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
-puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d SRAM pin buffers" \
+puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d buffers at SRAM pins and ports" \
   [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed $inserted]
 puts $stream "expected setup change before sign-off: 0.0 ns, sign-off extracts the same wires"
 close $stream

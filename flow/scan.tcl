@@ -140,7 +140,12 @@ foreach entry $chains {
   place_near_port $gate $output_port
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm X] connect $port_net
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $gated
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  place_near_port $buffer $output_port
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $port_net
 
   puts $stream [join [concat $chain $clock [llength $order] [lmap inst $order {string map {\\ {}} [$inst getName]}]]]
   incr chain
