@@ -55,7 +55,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
 set stream [open build/dbb/reports/6_1_grt.notes.txt w]
 puts $stream "stage 6_1_grt"
 puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
-puts $stream "expected setup change before sign-off: +0.3 ns, global-route parasitics read pessimistic against extraction"
+puts $stream "expected setup change before sign-off: +0.3 ns, from global-route parasitics, which read pessimistic against extraction"
 close $stream
 
 write_guides build/dbb/6_1_grt.guide
