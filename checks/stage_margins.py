@@ -62,7 +62,8 @@ def main():
     for stage in stages:
         margin, reason, wns = stage_figures(reports, stage)
         predicted = wns + margin
-        left = final - predicted
+        # stage reports give slack to 1 ps, so the sign-off figure is taken to the same step
+        left = round(final, 3) - predicted
         state = "met" if left >= 0 else "MISSED"
         misses += left < 0
         print(f"{stage:<14} {wns:+9.3f} {margin:+10.3f} {predicted:+10.3f} {final:+10.3f} {left:+8.3f}  "
