@@ -39,3 +39,23 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - 0 router markers; DRC deck not finished
      - 67,945
      - 2,554,423
+   * - `03 <03_fitted_rc.rst>`_
+     - 704948e
+     - ECO (full reroute), whole sign-off, RC fit
+     - +0.091 (extracted, after ECO)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 9,744 router markers (ECO wrote its database after extraction), 2 DRC markers
+     - 67,947
+     - 2,554,423
+   * - `04 <04_rtl_freeze.rst>`_
+     - dd920a0 (RTL), 2668a44 (flow)
+     - detailed route, whole sign-off
+     - +0.143 (extracted)
+     - 0
+     - +0.046 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers (main rules)
+     - 69,471
+     - 2,664,514

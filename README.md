@@ -7,54 +7,64 @@ lanes that finish in successive cycles and share one threshold and top-four
 stage, tracks the strongest transmission with a code DLL and a Costas loop,
 deinterleaves and Viterbi-decodes its frames, and delivers bytes on an 8-bit
 valid/ready stream. A daisy-chained register ring on its own 20 MHz clock
-configures it. The block holds seven SRAM macros and about 68,000 placed
+configures it. The block holds seven SRAM macros and about 69,500 placed
 cells.
 
-![routed layout by unit, run 02](runs/02_first_route.png)
+![routed layout by unit, run 04](runs/04_rtl_freeze.png)
 
-Routed layout of run 02, cells coloured by unit (lanes blue, search green,
+Routed layout of run 04, cells coloured by unit (lanes blue, search green,
 tracking orange, decoder magenta, ring yellow, macros dark grey).
 
 ## Status
 
-The design is not signed off. It has been routed and streamed, and one whole
-sign-off run has been made on that layout (run 02, flow commit 12a1fb9, RTL
-as in run 01). Every miss of that run stands in `signoff/pending`. Figures
-come from run 01 (placement) and run 02 (routed layout) as the rows say.
+The RTL is frozen (commit dd920a0), and the outline is fixed from it. The
+design is not signed off. The whole sign-off run on the frozen RTL's routed
+and streamed layout (run 04, flow commit 2668a44, sign-off at commit 320ccbd)
+passed 25 checks, setup and hold among them. It failed one electrical item
+(`scan_out` driven without a port buffer), the mutant bar, and the record of
+figures, which needs a run with `--record`. Every miss stands in
+`signoff/pending`. Figures below come from run 04 unless a row says otherwise.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| clock `clk` | 137.5 MHz (7.272 ns) | setup WNS -0.331 ns at slow, extracted, 8 endpoints (run 02) | open: ECO on the capture SRAM enables |
-| scan shift | 20 MHz | setup and hold met in `shift` at every stage (run 02) | met |
-| hold | slow and fast | met at sign-off, fast-corner stage WNS +0.011 ns (run 02) | met |
+| clock `clk` | 137.5 MHz (7.272 ns) | setup WNS +0.143 ns at slow, extracted, sign-off | met |
+| scan shift | 20 MHz | setup +5.384 ns, hold met | met |
+| hold | slow and fast | +0.046 ns (fast), +0.236 ns (slow) | met |
 | uncertainty | 0.22 ns setup, 50 ps hold | in the SDC of both modes; sign-off sdc passes | met |
-| port budgets | 2.9, 3.3, 3.6 ns; ring 20 ns; scan 40% | sign-off sdc, constrained, clocks pass (run 02) | met |
-| slew, capacitance | kit and SDC limits | 3 SRAM inputs over 0.595 ns slew, 1 net at 330.6 fF of 300 (run 02) | open |
-| placed cells | about 31,000 | 67,945 at LANES = 24, the smallest allowed (run 02) | size corrected in the specification |
+| port budgets | 2.9, 3.3, 3.6 ns; ring 20 ns; scan 40% | sign-off sdc, constrained and clocks pass | met |
+| slew, capacitance | kit and SDC limits | no pin over its limit | met |
+| port buffers | a buffer between each port and logic | 9 `scan_out` ports driven by their gates | open: ECO adds the buffers, not yet signed off |
+| placed cells | about 31,000 | 69,471 at LANES = 24, the smallest allowed | size corrected in the specification |
 | LANES | 24 to 40 | 24 | met |
 | pass time | at most 2,048 + LANES + 8 cycles | 2,079 edges (2,048 + 24 + 7), bench | met |
-| starting utilization | 52% | 52.0% at the floorplan (run 01) | met |
-| outline | about 5:1 | die 3,595.68 x 737.10 um, core 3,575.52 x 714.42 um (run 01) | estimate until RTL freeze |
-| layers | signals Metal1 to Metal5 | routed on Metal2 to Metal5; sign-off routing passes (run 02) | met |
-| static IR drop | at most 3% per rail | 0.09% on VDD, 0.10% on VSS, fed over every TopMetal1 pin shape (run 02) | open: feed points where the chip's TopMetal2 crosses are not yet given |
-| layer RC correlation | within 8% per layer | not run on the routed database | open |
-| stage margins | post-route WNS within each stage's margin | no stated margin held (run 02) | open |
-| register skew | 150 ps at typical (plan) | 267 ps (run 02) | open |
-| SRAM clock lead | 0.8 to 1.2 ns at slow | 0.96 to 1.08 ns (run 02) | met |
-| DRC, LVS | kit decks, no waiver | LVS passes (12 of 12); DRC not finished in run 02 (8 of its 9 parts written with no marker) | open |
-| bench, gate level | self-checking, sustained workload | 12 runs pass; gatesim 24 of 24 (run 02) | met |
+| starting utilization | 52% | 52.1% on the site grid | met |
+| outline | about 5:1, fixed at RTL freeze | die 3,672.48 x 752.22 um (2,762,513 um2), core 3,652.32 x 729.54 um | fixed |
+| layers | signals Metal1 to Metal5 | routed on Metal2 to Metal5; sign-off routing passes | met |
+| static IR drop | at most 3% per rail | 0.110% (1.32 mV), fed where the chip's TopMetal2 would cross | met (block's share only) |
+| layer RC correlation | within 8% per layer | Metal2 +0.1%, Metal3 +2.2%, Metal4 +4.2%, Metal5 +2.8% with the table fitted in run 03 | met |
+| stage margins | post-route WNS within each stage's margin | 10 stages, all held | met |
+| register skew | 150 ps at typical (plan) | 81 ps at typical, 128 ps at slow | met |
+| SRAM clock lead | 0.8 to 1.2 ns at slow | 0.95 ns at five macros; `ileave` 0.692 ns, `surv0` 0.696 ns | open |
+| DRC, LVS | kit decks, no waiver | DRC main rules 0 markers, extra rules not run (as at a release); LVS 12 of 12 | met, extra rules not run |
+| bench, gate level | self-checking, sustained workload | 12 runs (16 items) pass; gatesim 24 of 24 | met |
 | coverage | 90% lines and branches | passes (3 of 3) | met |
-| equivalence | netlist to RTL | equiv 6 of 6, rtl 6 of 6 (run 02) | met |
-| mutants | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | open (all) |
+| equivalence | netlist to RTL | equiv 6 of 6, rtl 6 of 6 | met |
+| mutants | 85% of all, 70% of control | 25 of 30 (83%), control passes | open |
+| scan flush | every chain | 9 chains, 7,825 flops, 0 wrong bits | met |
+| known outputs after reset | none unknown | 0 unknown samples in 400 cycles | met |
+| power | reported | 68.9 mW on the workload at typical | reported |
 
-Closed: specification and interface, review table, reference model, the full
-RTL with all seven macros, testbench, constraints for both modes, the flow from
-synthesis to GDS and hand-off views, and the own checks. Open: the setup and
-electrical misses above, one mutant short of the bar, scan chains that end on
-flops without reset (their `scan_out` is unknown after reset in simulation),
-the RC fit, register skew, DRC, and RTL freeze.
+Closed: specification and interface, review table with the second review's
+cases, reference model, the full RTL with all seven macros, testbench and the
+frame_sync unit bench, constraints for both modes, the flow from synthesis to
+GDS and hand-off views, the RC fit, the own checks, and RTL freeze. Open: the
+port buffers of `scan_out` (fixed by the ECO stage, to be signed off), two
+SRAM clocks that lead by less than planned, the mutant bar, and the recorded
+figures.
 
-The block is one flat level, so flat timing across a hierarchy does not apply.
+The block is one flat level, so flat timing across a hierarchy does not
+apply, and the IR drop limit is not shared out between levels inside the
+block. The chip's own drop adds to the block's 0.110%.
 
 ## Tools
 
@@ -66,11 +76,13 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks, the frame_sync unit bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into `build/dbb/` |
 | `python3 model/make_cases.py --lanes 24 --out tests/cases` | regenerates the bench's cases from the reference model |
 | `make signoff` | builds everything to GDS and views, then runs `signoff run signoff/dbb.toml` |
 | `make checks` | the project's own checks (scan flush, known outputs after reset, targets, layer RC, stage margins) |
+| `make rc-fit` | fits `flow/rc_table.tcl` to the extraction of the routed database |
+| `make power-sources` | writes the IR feed points of `signoff/dbb.power.toml` from the power grid |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files.
