@@ -6,7 +6,9 @@ frame synchronizer's symbol grid), flow at commit 2668a44 up to detailed
 routing, with the RC table fitted in run 03 and the outline fixed in the
 floorplan (die 3,672.48 x 752.22 um, 52.1% starting utilization). Sign-off
 ran whole at commit 320ccbd on the database of the ECO stage, which changed
-nothing (setup met, no pin over a limit).
+nothing (setup met, no pin over a limit). After that run the ECO stage added
+the port buffers that it asked for, and sign-off ran whole again at commit
+4a81ccf.
 
 .. image:: 04_rtl_freeze.png
    :width: 100%
@@ -79,6 +81,24 @@ targets                     25 rows, 2 missed: the ``ileave`` and ``surv0`` cloc
                             registers by 0.692 and 0.696 ns at slow (plan 0.8 to 1.2 ns)
 register skew               81 ps at typical (plan 150 ps), 128 ps at slow
 =========================== ================================================================
+
+After the ECO
+-------------
+
+The ECO stage found the nine ``scan_out`` ports without a buffer, placed one
+beside each port, and routed again the 1,927 nets on changed cells, SRAM pins
+and ports (no DRT-1010, one antenna round). Setup stayed at +0.143 ns and the
+second round found nothing to mend. The whole sign-off run on this database,
+with ``--record``::
+
+    SIGNOFF FAIL dbb (not signed off): 26 passed; failed: electrical; open: mutants
+        fail pending/port_buffers: nothing fails under the pending row dbb:electrical:port_buffers: remove the row
+        fail all: 83.333 % (at least 85), 25 of 30 caught
+
+Setup +0.143 ns, hold +0.046 ns, routing 0 markers, DRC 0 markers (main
+rules), LVS 12 of 12, IR drop 0.110%. With the stale row taken out,
+``signoff run --only electrical`` passes. The scan flush and the reset check
+pass on the new netlist too (0 wrong bits, 0 unknown samples).
 
 Not checked: the kit's extra DRC rules (left out, as a release of over 10,000
 cells does), density.

@@ -50,8 +50,8 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - 67,947
      - 2,554,423
    * - `04 <04_rtl_freeze.rst>`_
-     - dd920a0 (RTL), 2668a44 (flow)
-     - detailed route, whole sign-off
+     - dd920a0 (RTL), 2668a44 (flow), 4a81ccf (ECO)
+     - ECO (port buffers), whole sign-off
      - +0.143 (extracted)
      - 0
      - +0.046 (sign-off)
