@@ -135,8 +135,10 @@ $(B)/views/dbb.gds: $(B)/6_final.gds
 	@mkdir -p $(B)/views
 	cp $< $@
 
-signoff: route gds eco views check-scan-routed
-	signoff run signoff/dbb.toml
+# every stage with its reports, the command, and then the project's own checks,
+# which also run when the command fails
+signoff: synth floorplan pdn global_place place scan cts global_route route gds eco views check-scan-routed
+	status=0; signoff run signoff/dbb.toml || status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # stage reports, one session for each mode
 $(B)/reports/%.func.txt: $(B)/%.odb $(STAMPS)/report
