@@ -79,7 +79,7 @@ and pytest, and the `signoff` command, which is the project's sign-off.
 | `make ci` | the test command: model checks, the frame_sync unit bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement into `build/dbb/` |
 | `python3 model/make_cases.py --lanes 24 --out tests/cases` | regenerates the bench's cases from the reference model |
-| `make signoff` | builds everything to GDS and views, then runs `signoff run signoff/dbb.toml` |
+| `make signoff` | builds every stage with its reports, GDS, the ECO and the views, runs `signoff run signoff/dbb.toml`, then the own checks |
 | `make checks` | the project's own checks (scan flush, known outputs after reset, targets, layer RC, stage margins) |
 | `make rc-fit` | fits `flow/rc_table.tcl` to the extraction of the routed database |
 | `make power-sources` | writes the IR feed points of `signoff/dbb.power.toml` from the power grid |
