@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the planned 31,000 placed cells
+cells = 66000                  # planned placed cells, corrected from 31,000 after the first synthesis
 
 [limits]
 ir_drop_pct = 3
@@ -97,3 +97,9 @@ max = 40
 figure = "pass_overhead_cycles"
 value = "bench_pass_cycles - bench_lanes"
 max = 2056                     # 2,048 window cycles plus at most 8 of fill
+
+# outline fixed at RTL freeze: 3,672.48 x 752.22 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2762000
+max = 2763000
