@@ -88,7 +88,13 @@ check-stage-margins:
 test-stage-margins:
 	@mkdir -p $(CHECK_OUT)
 	@if python3 checks/stage_margins.py --reports $(CHECK_CASES)/margins --signoff $(CHECK_CASES)/margins/report.json \
-		> $(CHECK_OUT)/test_margins.log 2>&1; then \
-		echo "stage_margins passed a stage whose margin was exceeded"; exit 1; fi
-	@grep -q "5_2_cts .* MISSED" $(CHECK_OUT)/test_margins.log
-	@echo "stage_margins rejected the 5_2_cts margin in $(CHECK_CASES)/margins as expected"
+		--stages 4_place 5_2_cts > $(CHECK_OUT)/test_margins.log 2>&1; then \
+		echo "stage_margins passed a stage that read optimistic beyond its margin"; exit 1; fi
+	@grep -q "5_2_cts .* MISSED .*(optimistic)" $(CHECK_OUT)/test_margins.log
+	@grep -q "4_place .* held" $(CHECK_OUT)/test_margins.log
+	@if python3 checks/stage_margins.py --reports $(CHECK_CASES)/margins_pessimistic \
+		--signoff $(CHECK_CASES)/margins_pessimistic/report.json --stages 6_1_grt \
+		> $(CHECK_OUT)/test_margins_pessimistic.log 2>&1; then \
+		echo "stage_margins passed a stage that read pessimistic beyond its margin"; exit 1; fi
+	@grep -q "6_1_grt .* MISSED .*(pessimistic)" $(CHECK_OUT)/test_margins_pessimistic.log
+	@echo "stage_margins rejected an optimistic 5_2_cts and a pessimistic 6_1_grt as expected"
