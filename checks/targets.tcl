@@ -72,8 +72,19 @@ if {$step eq "clock"} {
       break
     }
   }
+  # the flow's own extraction with its corner scaling, since extract_parasitics
+  # in this session left every net unannotated
   if {$routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::corners [list $corner]
+    source flow/parasitics.tcl
+    file mkdir [file dirname $::env(OUT)]
+    read_routed_parasitics [file rootname $::env(OUT)].spef
+    utl::redirectStringBegin
+    report_parasitic_annotation
+    set annotation [utl::redirectStringEnd]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
+      utl::error CHK 13 "extracted parasitics not annotated at $corner: $annotation"
+    }
     puts $out "parasitics extracted"
   } else {
     source flow/rc_table.tcl
