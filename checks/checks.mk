@@ -4,11 +4,18 @@ RCX_RULES ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/IHP_rcx_patt
 ROUTED_ODB ?= build/dbb/6_final.odb
 
 .PHONY: checks test-checks check-scan-flush check-reset-known check-targets check-rc check-stage-margins rc-fit \
-	test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+	test-scan-flush test-reset-known test-targets test-rc test-stage-margins check-tech-setup test-tech-setup
 
-checks: check-scan-flush check-reset-known check-targets check-rc check-stage-margins
+checks: check-tech-setup check-scan-flush check-reset-known check-targets check-rc check-stage-margins
 
-test-checks: test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+test-checks: test-tech-setup test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+
+# technology set-up only tightens or removes what the kit gives
+check-tech-setup: $(KIT)
+	python3 checks/tech_setup_check.py --setup build/kit
+
+test-tech-setup:
+	python3 checks/tech_setup_check.py --test $(CHECK_CASES)/tech_setup
 
 # scan chains
 check-scan-flush:

@@ -1,7 +1,7 @@
 #!/bin/bash
 # every landing: model checks, the frame_sync unit bench, sign-off of the RTL
-# and bench, the flow through global placement, and the early sign-off of the
-# placed database
+# and bench, the flow through global placement, the own checks' tests, and the
+# early sign-off of the placed database
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -39,6 +39,9 @@ else
   echo "FAIL flow"
   tail -40 build/ci/flow.log
 fi
+
+# the own checks, each on a good case and on the bad cases that it must reject
+step own_check_tests make test-checks
 
 if [ -f build/dbb/4_1_place_gp.odb ]; then
   step early_signoff signoff run signoff/dbb.toml --early build/dbb/4_1_place_gp.odb --out build/signoff/ci_early
