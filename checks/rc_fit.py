@@ -6,7 +6,12 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 8.0
-MIN_NET_UM = 100.0
+BIN_LIMIT_PCT = 10.0
+BIN_EDGES = (0.0, 10.0, 25.0, 50.0, 100.0, 200.0, 500.0, float("inf"))
+JUDGED_FROM_UM = 10.0
+COLUMNS = ("net", "kind", "layer", "global_um", "pin_um", "routed_um", "vias", "cap_ff", "res_ohm")
+NUMBER = r"([-+0-9.Ee]+)"
+SCALED = r"(?:\[expr\s*\{\s*" + NUMBER + r"\s*\*\s*\$scale\s*\}\]|" + NUMBER + r")"
 
 
 def fail(message):
@@ -14,63 +19,117 @@ def fail(message):
     sys.exit(1)
 
 
+def value(groups):
+    return float(next(group for group in groups if group is not None))
+
+
 def read_table(path):
     if not Path(path).exists():
         fail(f"missing RC table {path}")
     layers = {}
-    other = []
+    vias = {}
+    wires = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         text = line.strip()
-        if not text or text.startswith("#"):
+        if not text or text.startswith("#") or text == "}":
             continue
-        found = re.fullmatch(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", text)
+        if re.fullmatch(r"foreach corner \$::corners \{|set scale \[dict get \{[^}]*\} \$corner\]", text):
+            continue
+        corner = r"(?:-corner\s+\$corner\s+)?"
+        found = re.fullmatch(r"set_layer_rc\s+" + corner + r"-layer\s+(\S+)\s+-resistance\s+" + NUMBER
+                             + r"\s+-capacitance\s+" + SCALED, text)
         if found:
-            layers[found.group(1)] = (float(found.group(2)), float(found.group(3)))
-        elif re.match(r"set_(layer|wire)_rc\s", text):
-            other.append(text)
-        else:
-            fail(f"{path}:{number}: cannot read {text!r}")
+            layers[found.group(1)] = (float(found.group(2)), value(found.groups()[2:]))
+            continue
+        found = re.fullmatch(r"set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+" + NUMBER, text)
+        if found:
+            vias[found.group(1)] = float(found.group(2))
+            continue
+        found = re.fullmatch(r"set_wire_rc\s+" + corner + r"-(signal|clock)\s+-resistance\s+" + NUMBER
+                             + r"\s+-capacitance\s+" + SCALED, text)
+        if found:
+            wires[found.group(1)] = (float(found.group(2)), value(found.groups()[2:]))
+            continue
+        fail(f"{path}:{number}: cannot read {text!r}")
     if not layers:
         fail(f"{path} sets no layer RC")
-    return layers, other
+    return layers, vias, wires
+
+
+def length_bin(routed_um):
+    for low, high in zip(BIN_EDGES, BIN_EDGES[1:]):
+        if routed_um < high:
+            return low, high
+    return BIN_EDGES[-2], BIN_EDGES[-1]
+
+
+def bin_name(low, high):
+    return f"{low:g}-{high:g} um" if high != float("inf") else f"over {low:g} um"
 
 
 def read_layers(path, min_length):
     if not Path(path).exists():
         fail(f"missing layer data {path}, run checks/rc_layers.tcl on a routed database")
-    rows = {}
+    nets = {}
     with open(path, newline="") as stream:
         reader = csv.DictReader(stream, delimiter="\t")
-        wanted = {"net", "layer", "global_um", "routed_um", "cap_ff", "res_ohm"}
-        if set(reader.fieldnames or []) != wanted:
-            fail(f"{path} has columns {reader.fieldnames}, expected {sorted(wanted)}")
+        if tuple(reader.fieldnames or ()) != COLUMNS:
+            fail(f"{path} has columns {reader.fieldnames}, expected {list(COLUMNS)}")
         for row in reader:
             try:
-                values = [float(row[key]) for key in ("global_um", "routed_um", "cap_ff", "res_ohm")]
+                values = {key: float(row[key]) for key in COLUMNS[3:]}
             except (TypeError, ValueError):
                 fail(f"{path}: cannot read row {row}")
-            rows.setdefault(row["net"], {})[row["layer"]] = values
-    nets = {net: layers for net, layers in rows.items()
-            if sum(values[1] for layer, values in layers.items() if layer != "via") > min_length}
-    totals = {}
-    for layers in nets.values():
-        for layer, values in layers.items():
-            if layer == "via":
-                continue
-            total = totals.setdefault(layer, [0.0, 0.0, 0.0, 0.0])
-            for index, value in enumerate(values):
-                total[index] += value
-    return len(rows), len(nets), totals
+            if row["kind"] not in ("signal", "clock"):
+                fail(f"{path}: net {row['net']} is of unknown kind {row['kind']!r}")
+            net = nets.setdefault(row["net"], {"kind": row["kind"], "layers": {}})
+            net["layers"][row["layer"]] = values
+    for net in nets.values():
+        net["routed_um"] = sum(values["routed_um"] for values in net["layers"].values())
+    kept = {name: net for name, net in nets.items() if net["routed_um"] >= min_length}
+    return len(nets), kept
 
 
-def compare(totals, table):
+def totals(nets, kind):
+    # per layer: estimated um (guides and pin wires), routed um, vias, fF, ohm
     result = {}
-    for layer, (global_um, routed_um, cap_ff, res_ohm) in totals.items():
-        if cap_ff <= 0 or layer not in table:
+    for net in nets.values():
+        if net["kind"] != kind:
             continue
-        estimate = global_um * table[layer][1] * 1000.0
+        for layer, values in net["layers"].items():
+            total = result.setdefault(layer, [0.0, 0.0, 0.0, 0.0, 0.0])
+            total[0] += values["global_um"] + values["pin_um"]
+            total[1] += values["routed_um"]
+            total[2] += values["vias"]
+            total[3] += values["cap_ff"]
+            total[4] += values["res_ohm"]
+    return result
+
+
+def net_estimate(net, layers):
+    return sum((values["global_um"] + values["pin_um"]) * layers[layer][1] * 1000.0
+               for layer, values in net["layers"].items() if layer in layers)
+
+
+def compare_layers(signal, layers):
+    result = {}
+    for layer, (estimated_um, routed_um, vias, cap_ff, res_ohm) in signal.items():
+        if cap_ff <= 0 or layer not in layers:
+            continue
+        estimate = estimated_um * layers[layer][1] * 1000.0
         result[layer] = (estimate, cap_ff, 100.0 * (estimate - cap_ff) / cap_ff)
     return result
+
+
+def compare_bins(nets, layers):
+    bins = {}
+    for net in nets.values():
+        key = ("clock", 0.0) if net["kind"] == "clock" else ("signal",) + length_bin(net["routed_um"])[:1]
+        entry = bins.setdefault(key, [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += net_estimate(net, layers)
+        entry[2] += sum(values["cap_ff"] for values in net["layers"].values())
+    return bins
 
 
 def main():
@@ -79,57 +138,124 @@ def main():
     parser.add_argument("--rc", default="build/kit/rc.tcl", help="the RC table that the flow reads")
     parser.add_argument("--write", help="write the fitted table here, and judge it in place of the given one")
     parser.add_argument("--source", default="", help="routed database named in the written table")
-    parser.add_argument("--min-length", type=float, default=MIN_NET_UM)
+    parser.add_argument("--min-length", type=float, default=0.0)
+    parser.add_argument("--clock-wire", type=lambda text: tuple(float(value) for value in text.split(",")),
+                        metavar="R,C", help="clock wire RC of the placement estimate, kohm/um and pF/um")
+    parser.add_argument("--corner-scale", action="append", default=[], metavar="CORNER=FACTOR",
+                        help="capacitance factor of a corner, as the extracted parasitics are read")
     args = parser.parse_args()
 
-    table, other = read_table(args.rc)
-    all_nets, long_nets, totals = read_layers(args.layers, args.min_length)
-    if not long_nets:
-        fail(f"no net in {args.layers} is longer than {args.min_length:g} um")
-    before = compare(totals, table)
+    scales = {}
+    for item in args.corner_scale:
+        found = re.fullmatch(r"(\w+)=([0-9.]+)", item)
+        if not found:
+            fail(f"cannot read corner scale {item!r}")
+        scales[found.group(1)] = float(found.group(2))
+
+    layers, vias, wires = read_table(args.rc)
+    all_nets, nets = read_layers(args.layers, args.min_length)
+    if not any(net["kind"] == "signal" for net in nets.values()):
+        fail(f"no signal net in {args.layers} is {args.min_length:g} um or longer")
+    signal = totals(nets, "signal")
+    clock = totals(nets, "clock")
+    before = compare_layers(signal, layers)
     if not before:
         fail(f"no layer of {args.layers} has both extracted capacitance and an entry in {args.rc}")
 
-    # Fit: extracted per micron of global route, in the table's units (kohm/um,
-    # pF/um), since the flow multiplies the table by global-route lengths. The
-    # placement estimate's single wire RC is the same ratio over all layers.
-    fitted = dict(table)
-    for layer, (global_um, routed_um, cap_ff, res_ohm) in totals.items():
-        if global_um > 0 and cap_ff > 0:
-            fitted[layer] = (res_ohm / global_um / 1000.0, cap_ff / global_um / 1000.0)
-    after = compare(totals, fitted)
-    all_global = sum(values[0] for values in totals.values())
-    signal_rc = (sum(values[3] for values in totals.values()) / all_global / 1000.0,
-                 sum(values[2] for values in totals.values()) / all_global / 1000.0)
+    # Fit per micron of what the global-route estimate lays down, the guides and
+    # the wire from each pin to its gcell centre, and per via that it places.
+    fitted = dict(layers)
+    fitted_vias = dict(vias)
+    for layer, (estimated_um, routed_um, count, cap_ff, res_ohm) in signal.items():
+        if layer in vias or count > 0:
+            if count > 0:
+                fitted_vias[layer] = res_ohm / count / 1000.0
+        elif estimated_um > 0 and cap_ff > 0:
+            fitted[layer] = (res_ohm / estimated_um / 1000.0, cap_ff / estimated_um / 1000.0)
 
-    print(f"rc_fit: {long_nets} of {all_nets} routed nets longer than {args.min_length:g} um, table {args.rc}")
-    print(f"{'layer':<8} {'global um':>11} {'routed um':>11} {'estimate fF':>12} {'extracted fF':>13} "
+    # The placement estimate has no vias and no pin wires and measures a Steiner
+    # tree, so its signal wire RC is fitted per routed micron, vias included. Its
+    # clock wire RC is given, fitted to the registers' mean clock arrival.
+    fitted_wires = dict(wires)
+    routed_um = sum(total[1] for total in signal.values())
+    if routed_um > 0:
+        fitted_wires["signal"] = (sum(total[4] for total in signal.values()) / routed_um / 1000.0,
+                                  sum(total[3] for total in signal.values()) / routed_um / 1000.0)
+    if args.clock_wire:
+        fitted_wires["clock"] = args.clock_wire
+    after = compare_layers(signal, fitted)
+
+    print(f"rc_fit: {len(nets)} of {all_nets} routed nets from {args.min_length:g} um, table {args.rc}")
+    print(f"{'layer':<8} {'estimate um':>12} {'routed um':>11} {'estimate fF':>12} {'extracted fF':>13} "
           f"{'before %':>9} {'after %':>8}  {'C pF/um table':>13} {'fit':>11}  {'R kohm/um table':>15} {'fit':>11}")
     failures = []
     for layer in sorted(before):
-        global_um, routed_um, cap_ff, res_ohm = totals[layer]
+        estimated_um, routed_um, count, cap_ff, res_ohm = signal[layer]
         estimate, extracted, error = before[layer]
-        print(f"{layer:<8} {global_um:11.1f} {routed_um:11.1f} {estimate:12.1f} {extracted:13.1f} "
-              f"{error:+9.1f} {after[layer][2]:+8.1f}  {table[layer][1]:13.4e} {fitted[layer][1]:11.4e}  "
-              f"{table[layer][0]:15.4e} {fitted[layer][0]:11.4e}")
+        print(f"{layer:<8} {estimated_um:12.1f} {routed_um:11.1f} {estimate:12.1f} {extracted:13.1f} "
+              f"{error:+9.1f} {after[layer][2]:+8.1f}  {layers[layer][1]:13.4e} {fitted[layer][1]:11.4e}  "
+              f"{layers[layer][0]:15.4e} {fitted[layer][0]:11.4e}")
         judged = after[layer][2] if args.write else error
         if abs(judged) > LIMIT_PCT:
             failures.append(f"{layer}: estimate {judged:+.1f}% off extraction with the "
                             f"{'fitted' if args.write else 'given'} table, limit {LIMIT_PCT:g}%")
 
+    print(f"{'via':<8} {'vias':>12} {'extracted ohm':>14} {'ohm/via table':>14} {'fit':>8}")
+    for layer in sorted(name for name in fitted_vias if name in signal):
+        count, res_ohm = signal[layer][2], signal[layer][4]
+        table_ohm = vias[layer] * 1000.0 if layer in vias else float("nan")
+        print(f"{layer:<8} {count:12.0f} {res_ohm:14.0f} {table_ohm:14.2f} {fitted_vias[layer] * 1000.0:8.2f}")
+
+    # Signal nets shorter than the first judged bin sit mostly inside one gcell,
+    # where the estimate's wire to the gcell centre is longer than the routed wire,
+    # and no layer value can correct that. They are shown but not judged.
+    judged_table = fitted if args.write else layers
+    bins = compare_bins(nets, judged_table)
+    print(f"{'nets':<14} {'count':>7} {'estimate fF':>12} {'extracted fF':>13} {'error %':>8}")
+    for key in sorted(bins, key=lambda key: (key[0] == "clock", key[1])):
+        count, estimate, extracted = bins[key]
+        if extracted <= 0:
+            continue
+        error = 100.0 * (estimate - extracted) / extracted
+        name = "clock" if key[0] == "clock" else bin_name(*length_bin(key[1]))
+        print(f"{name:<14} {count:7d} {estimate:12.1f} {extracted:13.1f} {error:+8.1f}")
+        if (key[0] == "clock" or key[1] >= JUDGED_FROM_UM) and abs(error) > BIN_LIMIT_PCT:
+            failures.append(f"{'clock nets' if key[0] == 'clock' else 'signal nets ' + name}: estimate {error:+.1f}% off extraction with the "
+                            f"{'fitted' if args.write else 'given'} table, limit {BIN_LIMIT_PCT:g}%")
+
     if args.write:
         lines = [f"# generated by checks/rc_fit.py from the extraction of {args.source or args.layers}, do not edit"]
-        for layer in sorted(fitted):
-            resistance, capacitance = fitted[layer]
-            lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
-        lines.append(f"set_wire_rc -signal -resistance {signal_rc[0]:.5E} -capacitance {signal_rc[1]:.5E}")
-        lines += [line for line in other if not line.startswith("set_wire_rc -signal")]
+        metal = [layer for layer in sorted(fitted) if layer not in fitted_vias]
+        for layer in sorted(fitted_vias):
+            lines.append(f"set_layer_rc -via {layer} -resistance {fitted_vias[layer]:.5E}")
+        if scales:
+            lines.append("# capacitance per corner, scaled as the extracted parasitics are read for sign-off")
+            lines.append("foreach corner $::corners {")
+            table = " ".join(f"{corner} {scale:g}" for corner, scale in scales.items())
+            lines.append(f"  set scale [dict get {{{table}}} $corner]")
+            for layer in metal:
+                resistance, capacitance = fitted[layer]
+                lines.append(f"  set_layer_rc -corner $corner -layer {layer} -resistance {resistance:.5E} "
+                             f"-capacitance [expr {{{capacitance:.5E} * $scale}}]")
+            for kind in sorted(fitted_wires):
+                resistance, capacitance = fitted_wires[kind]
+                lines.append(f"  set_wire_rc -corner $corner -{kind} -resistance {resistance:.5E} "
+                             f"-capacitance [expr {{{capacitance:.5E} * $scale}}]")
+            lines.append("}")
+        else:
+            for layer in metal:
+                resistance, capacitance = fitted[layer]
+                lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
+            for kind in sorted(fitted_wires):
+                resistance, capacitance = fitted_wires[kind]
+                lines.append(f"set_wire_rc -{kind} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
         Path(args.write).write_text("\n".join(lines) + "\n")
         print(f"rc_fit: fitted table written to {args.write}")
 
     for failure in failures:
         print(f"rc_fit: {failure}")
-    print(f"rc_fit: {len(before)} layers judged, {len(failures)} outside {LIMIT_PCT:g}%")
+    judged_bins = sum(1 for key in bins if key[0] == "clock" or key[1] >= JUDGED_FROM_UM)
+    print(f"rc_fit: {len(before)} layers and {judged_bins} net groups judged, {len(failures)} outside their limit")
     sys.exit(1 if failures else 0)
 
 

@@ -74,8 +74,8 @@ if {$step eq "clock"} {
   }
   # the flow's own extraction with its corner scaling, since extract_parasitics
   # in this session left every net unannotated
+  set ::corners [list $corner]
   if {$routed} {
-    set ::corners [list $corner]
     source flow/parasitics.tcl
     file mkdir [file dirname $::env(OUT)]
     read_routed_parasitics [file rootname $::env(OUT)].spef
