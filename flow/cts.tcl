@@ -100,6 +100,34 @@ foreach iterm $sram_clock_pins {
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
     -buffer_name clock_sram_$name -net_name clock_sram_${name}_net -location [list $pin_x [expr {$pin_y + $offset}]]
 }
+
+# A few registers hang on branch nets beside the next tree level and arrive one
+# buffer earlier than the rest (90 ps at typical in run 04), so each gets a
+# buffer of its own to reach leaf level.
+set level 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers == 0} continue
+  foreach iterm $sinks {
+    set location [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [get_pins [[$iterm getInst] getName]/CLK] \
+      -buffer_name clock_level_$level -net_name clock_level_${level}_net \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    incr level
+  }
+}
+puts "clock level buffers: $level"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -153,16 +181,17 @@ for {set step 0} {$step < 10} {incr step} {
   estimate_parasitics -placement
 }
 
-# SRAM clocks lead the registers' mean by 0.9 to 1.1 ns at slow. The register trunk
-# is delayed while the latest SRAM leads by too little, and then each SRAM pin that
-# leads by too much gets buffers of its own.
+# SRAM clocks lead the registers' mean by 1.0 to 1.1 ns at slow, the middle of
+# the planned range. The register trunk is delayed while the latest SRAM leads by
+# less than 1.0 ns, and then each SRAM pin that leads by more than 1.1 ns gets
+# buffers of its own.
 set lead 1.0
 set tolerance 0.1
 for {set step 0} {$step < 10} {incr step} {
   set mean [mean_arrival $register_pins]
   set latest [tcl::mathfunc::max {*}[arrivals $sram_pins]]
   puts [format "trunk step %d: registers %.3f ns, latest SRAM %.3f ns" $step $mean $latest]
-  if {$mean - $latest >= $lead - $tolerance} {
+  if {$mean - $latest >= $lead} {
     break
   }
   insert_buffer -buffer_cell $delay_cell -net clock_trunk -buffer_name clock_trunk_delay_$step \
@@ -208,7 +237,7 @@ puts $stream "stage 5_2_cts"
 puts $stream [format "clk arrival at slow: registers %.3f ns mean (bank %.3f, others %.3f), SRAM clock pins %.3f to %.3f ns" \
   [mean_arrival $register_pins] [mean_arrival $bank_pins] [mean_arrival $free_pins] \
   [tcl::mathfunc::min {*}[arrivals $sram_pins]] [tcl::mathfunc::max {*}[arrivals $sram_pins]]]
-puts $stream "expected setup change before sign-off: -0.3 ns, from global-route parasitics, given back by extraction"
+puts $stream "setup margin: 0.3 ns, from routing detours on long nets and repair at global route"
 close $stream
 
 write_db build/dbb/5_2_cts.odb

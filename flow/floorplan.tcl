@@ -189,7 +189,7 @@ puts $stream [format "core %.2f x %.2f um, core_area_um2 %.0f" \
 puts $stream [format "cells %d, cell area %.0f um2, macro area %.0f um2" [llength [$block getInsts]] [area_of sg13g2_*] $macro_area]
 puts $stream [format "utilization %.1f %% from synthesis, %.1f %% after scan replacement" \
   [expr {100 * $start_utilization}] [expr {100 * $scan_utilization}]]
-puts $stream "expected setup change before sign-off: -1.0 ns, from wires and the clock tree, scan muxes now in the netlist"
+puts $stream "setup margin: 0.5 ns, from wires of up to 0.5 ns on the long lane and tracker nets, repair buffers and the clock tree, with no wires and high-fanout nets ideal"
 close $stream
 
 write_db build/dbb/2_floorplan.odb

@@ -17,7 +17,7 @@ global_placement -density 0.55 -timing_driven -routability_driven
 
 set stream [open build/dbb/reports/4_1_place_gp.notes.txt w]
 puts $stream "stage 4_1_place_gp"
-puts $stream "expected setup change before sign-off: -0.4 ns, from legalization, repair buffers and the clock tree"
+puts $stream "setup margin: 0.5 ns, from legalization, placement repair, the clock tree and routing detours"
 close $stream
 
 write_db build/dbb/4_1_place_gp.odb

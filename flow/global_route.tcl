@@ -22,8 +22,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Global-route parasitics read up to 0.8 ns worse than placement on the NCO and
-# tracker datapaths, so setup is repaired here with the routes, as well as slew.
+# With the fitted table the global-route estimate matches extraction on average,
+# but about a tenth of the long nets carry 40% more capacitance than it gives
+# them, so setup is repaired here to a margin of 0.15 ns, as well as slew.
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -32,7 +33,7 @@ estimate_parasitics -global_routing
 
 # Buffering is left out here. It strung dozens of rebuffer cells on the NCO carry
 # chain and then failed on it, and removing them again crashed the router.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
 detailed_placement
@@ -55,7 +56,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
 set stream [open build/dbb/reports/6_1_grt.notes.txt w]
 puts $stream "stage 6_1_grt"
 puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
-puts $stream "expected setup change before sign-off: +0.3 ns, from global-route parasitics, which read pessimistic against extraction"
+puts $stream "setup margin: 0.5 ns, from the global-route estimate, which ranged from 0.47 ns optimistic to 0.10 ns pessimistic against extraction on runs 03 and 04 with the fitted table"
 close $stream
 
 write_guides build/dbb/6_1_grt.guide

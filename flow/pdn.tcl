@@ -43,7 +43,7 @@ check_power_grid -net VSS -floorplanning
 
 set stream [open build/dbb/reports/3_pdn.notes.txt w]
 puts $stream "stage 3_pdn"
-puts $stream "expected setup change before sign-off: -1.0 ns, from wires and the clock tree"
+puts $stream "setup margin: 0.5 ns, from wires of up to 0.5 ns on the long lane and tracker nets, repair buffers and the clock tree, with no wires and high-fanout nets ideal"
 close $stream
 
 write_db build/dbb/3_pdn.odb

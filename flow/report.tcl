@@ -34,8 +34,47 @@ if {$routed} {
   set parasitics "no wires"
 }
 
+# Until placement repair buffers them, the reset, scan enable and other nets of
+# more than 32 loads hang on one gate and read tens of ns. They are timed as
+# ideal nets here, with no driver delay and no transition, as a pre-placement
+# high-fanout threshold does, so that the stage still gives a figure for the
+# rest of the logic. The net delay is left alone, because annotating it takes
+# minutes a net at this fanout and the stages that have such nets have no wires.
+set clock_nets {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet */A_CLK]] {
+  dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+}
+set ideal_nets 0
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] <= 32 || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[dict exists $clock_nets [$net getName]]} continue
+  set sta_net [get_nets [$net getName]]
+  set loads [get_pins -quiet -of_objects $sta_net -filter "direction==input"]
+  set drivers [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+  set ports [get_ports -quiet -of_objects $sta_net -filter "direction==input"]
+  if {[llength $loads] <= 32 || [llength $drivers] + [llength $ports] != 1} continue
+  if {[llength $drivers]} {
+    set driver [lindex $drivers 0]
+    set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+  } else {
+    set driver [lindex $ports 0]
+    set inputs {}
+  }
+  foreach corner $::corners {
+    # a flop's data and reset pins have no arc to its output
+    foreach input $inputs {
+      catch {set_assigned_delay -scene $corner -cell -from $input -to $driver 0}
+    }
+    set_assigned_transition -scene $corner 0 [concat $driver $loads]
+  }
+  incr ideal_nets
+}
+
 set stream [open build/dbb/reports/$stage.$mode.txt w]
 puts $stream "mode $mode, $parasitics[expr {$::clock_tree_built ? {, propagated clocks} : {}}]"
+if {$ideal_nets} {
+  puts $stream "ideal nets: $ideal_nets of more than 32 loads, not yet buffered"
+}
 
 # size
 if {$mode eq "func"} {
