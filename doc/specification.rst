@@ -700,3 +700,36 @@ register to SRAM input       setup below zero; hold up to 1.08 ns at slow, cover
 ring to core, core to ring   set_max_delay of one ``clk`` period with
                              -ignore_clock_latency and a false hold path
 ============================ ===========================================================
+
+Stage margins
+-------------
+
+Every stage of the flow reports its worst setup slack over both modes and the
+slow and fast corners, and states a setup margin with its cause. The margin is
+a prediction of the sign-off figure: the extracted post-route WNS must lie
+within the margin of the stage's own WNS, on either side. A stage that reads
+far too pessimistic misses its margin as much as one that reads optimistic.
+
+Stages before placement repair have no wires and nets that still hang on one
+gate (the resets, ``scan_en`` and about 150 logic nets of more than 32 loads).
+Their reports time those nets as ideal, with no driver delay and no
+transition, so that the stage gives a figure for the rest of the logic.
+
+============== ======= ===============================================================
+stage          margin  cause
+============== ======= ===============================================================
+synthesis      1.0 ns  placement repair of the synthesized adders, wires and the clock
+                       tree
+floorplan      0.5 ns  wires of up to 0.5 ns on the long lane and tracker nets, repair
+                       buffers and the clock tree
+power grid     0.5 ns  as floorplan
+global place   0.5 ns  legalization, placement repair, the clock tree and routing detours
+placement      0.3 ns  clock skew, hold buffers and routing detours on long nets
+scan           0.3 ns  as placement, the scan muxes already timed
+clock tree     0.3 ns  routing detours on long nets and repair at global route
+global route   0.5 ns  the global-route estimate, 0.47 ns optimistic to 0.10 ns
+                       pessimistic against extraction on runs 03 and 04
+detail route   0.05 ns sign-off extracts the same wires with the same rules and corner
+                       factors
+ECO            0.05 ns as detail route
+============== ======= ===============================================================
