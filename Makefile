@@ -79,7 +79,7 @@ global_route: $(B)/reports/6_1_grt.txt
 route: $(B)/reports/6_2_drt.txt
 eco: $(B)/reports/6_4_eco.txt $(B)/reports/6_final.clock.txt
 gds: $(B)/6_final.gds
-views: $(addprefix $(B)/views/,dbb.gds dbb_slow.lib dbb_typ.lib dbb_fast.lib)
+views: $(B)/reports/views_readback.txt
 
 $(KIT): $(STAMPS)/kit
 	$(call run,0_kit,python3 flow/tech_setup.py --out build/kit)
@@ -126,14 +126,62 @@ $(B)/6_final.gds: $(B)/6_final.def $(STAMPS)/gds $(KIT)
 $(B)/6_4_eco.odb $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/6_2_drt.odb $(STAMPS)/eco
 	$(call run,6_4_eco,$(OPENROAD) flow/eco.tcl)
 
-# hand-off views, one session for each corner, the typical one also writing the
-# abstract, the netlist and the SDC
-$(B)/views/dbb_%.lib: $(B)/6_final.odb $(STAMPS)/views
-	$(call run,views_$*,CORNERS=$* $(OPENROAD) flow/views.tcl)
+# hand-off views, one session for each corner with that corner alone loaded, and
+# one for each mode with all three
+VIEW_FILES := $(addprefix $(B)/views/,dbb.gds dbb.lef dbb.v dbb_func.sdc dbb_shift.sdc \
+	dbb_slow.lib dbb_typ.lib dbb_fast.lib dbb_slow.spef dbb_typ.spef dbb_fast.spef)
+
+$(B)/views/dbb_%.lib $(B)/views/dbb_%.spef: $(B)/6_final.odb $(STAMPS)/views
+	$(call run,views_$*,VIEW=$* CORNERS=$* $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dbb_%.sdc: $(B)/6_final.odb $(STAMPS)/views
+	$(call run,views_$*,VIEW=$* CORNERS="slow typ fast" $(OPENROAD) flow/views.tcl)
+
+$(B)/views/dbb.lef $(B)/views/dbb.v &: $(B)/6_final.odb $(STAMPS)/views
+	$(call run,views_abstract,VIEW=abstract CORNERS=typ $(OPENROAD) flow/views.tcl)
 
 $(B)/views/dbb.gds: $(B)/6_final.gds
 	@mkdir -p $(B)/views
 	cp $< $@
+
+# every view read back as the chip would take it in, the abstract and the
+# Liberty in one session, the netlist with each mode in another
+$(B)/reports/views_readback.txt: $(VIEW_FILES) flow/views_readback.tcl
+	$(call run,views_readback_abstract,READBACK=abstract VIEWS=$(B)/views NAME=dbb WORK=$(B)/logs $(OPENROAD) flow/views_readback.tcl)
+	$(call run,views_readback_func,READBACK=func VIEWS=$(B)/views NAME=dbb WORK=$(B)/logs $(OPENROAD) flow/views_readback.tcl)
+	$(call run,views_readback_shift,READBACK=shift VIEWS=$(B)/views NAME=dbb WORK=$(B)/logs $(OPENROAD) flow/views_readback.tcl)
+	ls -l $(VIEW_FILES) > $@
+	grep -h "^readback" $(B)/logs/views_readback_*.log >> $@
+	@cat $@
+
+# the read-back must pass the small case and reject copies that lost a pin in
+# the abstract, a net in the slow parasitics, or a port in the shift constraints
+VIEWS_CASE := tests/cases/own/views
+VIEWS_BROKEN := $(B)/logs/views_broken
+READBACK_CASE := NAME=scan_small WORK=$(B)/logs $(OPENROAD) flow/views_readback.tcl
+
+.PHONY: test-views
+test-views: $(KIT)
+	@mkdir -p $(VIEWS_BROKEN)
+	$(call run,views_case_abstract,READBACK=abstract VIEWS=$(VIEWS_CASE) $(READBACK_CASE))
+	$(call run,views_case_func,READBACK=func VIEWS=$(VIEWS_CASE) $(READBACK_CASE))
+	$(call run,views_case_shift,READBACK=shift VIEWS=$(VIEWS_CASE) $(READBACK_CASE))
+	cp $(VIEWS_CASE)/scan_small* $(VIEWS_BROKEN)/
+	awk '/^  PIN data_in$$/ {skip = 1} !skip {print} skip && /^  END data_in$$/ {skip = 0}' \
+		$(VIEWS_CASE)/scan_small.lef > $(VIEWS_BROKEN)/scan_small.lef
+	awk '/^\*D_NET next0 / {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+		$(VIEWS_CASE)/scan_small_slow.spef > $(VIEWS_BROKEN)/scan_small_slow.spef
+	sed 's/{scan_en}/{scan_enable}/g' $(VIEWS_CASE)/scan_small_shift.sdc > $(VIEWS_BROKEN)/scan_small_shift.sdc
+	@if READBACK=abstract VIEWS=$(VIEWS_BROKEN) $(READBACK_CASE) > $(VIEWS_BROKEN)/abstract.log 2>&1; then \
+		echo "the read-back passed an abstract without pin data_in"; exit 1; fi
+	@grep -q "scan_small.lef: no pin data_in, which scan_small.v has" $(VIEWS_BROKEN)/abstract.log
+	@if READBACK=func VIEWS=$(VIEWS_BROKEN) $(READBACK_CASE) > $(VIEWS_BROKEN)/func.log 2>&1; then \
+		echo "the read-back passed parasitics without net next0"; exit 1; fi
+	@grep -q "scan_small_slow.spef: driver logic0/X unannotated" $(VIEWS_BROKEN)/func.log
+	@if READBACK=shift VIEWS=$(VIEWS_BROKEN) $(READBACK_CASE) > $(VIEWS_BROKEN)/shift.log 2>&1; then \
+		echo "the read-back passed constraints on a port that does not exist"; exit 1; fi
+	@grep -q "scan_enable" $(VIEWS_BROKEN)/shift.log
+	@echo "the read-back rejected the lost pin, the lost net and the unknown port as expected"
 
 # every stage with its reports, the command, and then the project's own checks,
 # which also run when the command fails

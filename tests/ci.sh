@@ -43,6 +43,9 @@ fi
 # the own checks, each on a good case and on the bad cases that it must reject
 step own_check_tests make test-checks
 
+# the views read-back, on the small case and on its broken copies
+step test_views make test-views
+
 if [ -f build/dbb/4_1_place_gp.odb ]; then
   step early_signoff signoff run signoff/dbb.toml --early build/dbb/4_1_place_gp.odb --out build/signoff/ci_early
 else
