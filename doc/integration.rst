@@ -222,7 +222,10 @@ view                                                   contents
 
 The Liberty arcs are the block's timing at its ports: setup and hold at each
 input, clock to output at each output, and the insertion delay at ``clk`` and
-``ring_clk``. They are to be read against the port budgets above. The
+``ring_clk``. They are derived with every input arriving at zero, so they do
+not contain the port budgets. The chip must deliver each input and take each
+output within the port budgets above, which are the input and output delays of
+the SDC views. The
 ``set_driving_cell`` line is left out because the clock port's driver would
 otherwise be counted into every arc. The Liberty views carry ``func`` only, so
 the shift timing reaches the chip through ``dbb_shift.sdc`` alone.
@@ -230,7 +233,9 @@ the shift timing reaches the chip through ``dbb_shift.sdc`` alone.
 The three SPEF files come from one extraction with the kit's nominal rules.
 The slow file states ``*C_UNIT 1.12 PF`` and the fast file ``*C_UNIT 0.88 PF``,
 so a reader that honours the unit scales every capacitance by 12%. They use
-``|`` as the hierarchy divider because the flat lane names contain ``/``.
+``|`` as the hierarchy divider because the flat lane names contain ``/``. The
+file's own divider line governs, so they are read with the reader's default
+settings, which in OpenROAD annotate every driver.
 
 Scan and test
 -------------
