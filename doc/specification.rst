@@ -648,15 +648,45 @@ from a report, a review or a failing test, and the outline stays as it is.
 - North edge: ``ileave``, ``surv0`` and ``surv1`` in a row against the core
   edge, pins facing south, ending about 200 um short of the east end, where the
   ``byte_`` and ``ring_`` pins lie.
-- Middle band: the lanes in index order along the long axis, over the band's
-  full height except in the east, where ``deinterleaver``, ``viterbi`` and
-  ``byte_out`` sit under the survivor and interleaver pins. ``replay``,
-  ``search_nco``, ``code_gen``, ``peak_detect`` and ``search_ctrl`` sit at the
-  centre, north of the capture pins. ``tracker`` and ``frame_sync`` sit in the
-  strip west of the north macro row. ``ring_station`` sits at the north-east
-  corner and the scan pins on the east edge. The lane region stays below 60%
-  density before the clock tree.
+- Middle band: the placer arranges the band on its own, without placement
+  regions. The 24 lanes fill the west half and the middle of the band as
+  compact clusters of about 155 x 125 um each, grouped by the copy of the
+  broadcast register that feeds them. Lanes 8 to 15 lie at the west end
+  (x 200 to 800 um), lanes 16 to 23 next to them (x 710 to 1,310 um) and
+  lanes 0 to 7 nearest the search units (x 1,140 to 2,130 um). Within a group
+  the lanes are not in index order. The other units are placed as in the
+  table below, and the scan pins lie on the east edge.
+- The lane region is the box around the lane cells, less the macros, halos
+  and blockages in it. It measures 1,969 x 539 um at global placement and
+  holds 51.2% cell area (run 04). It must stay below 60% density before the
+  clock tree.
 - No signal crosses a macro, and macro pins face the logic that uses them.
+
+Lane order is left to the placer. Fences that hold the lanes in index order
+shorten the lane nets, but the rest of the logic is then split around the
+fenced band, and setup at slow falls by more than 3 ns at global placement.
+
+=================== ========================== ==============================================
+unit                centre x, y (um)           position
+=================== ========================== ==============================================
+``rx_frontend``     615 to 740, 144 to 159     pin registers at the west end of ``cap_a0``
+``agc``             564, 106                   south-west corner, by the ``rx_`` pins
+``replay``          2,352, 200                 north of ``cap_b0`` and ``cap_b1``
+``search_nco``      2,243, 292                 north of ``cap_b0``
+``code_gen``        2,218, 519                 north of ``cap_b0``, east of lanes 0 to 7
+``search_ctrl``     2,488, 203                 north of ``cap_b1``
+``peak_detect``     2,647, 358                 north of ``cap_b1``
+``tracker``         1,152, 227                 south of the lanes, over ``cap_a0`` and ``cap_a1``
+``frame_sync``      866, 445                   among the lanes in the west half
+``deinterleaver``   666, 590                   north-west, west of ``ileave``
+``viterbi``         3,132, 456                 under ``surv1`` and at the east end
+``byte_out``        3,525, 702                 north-east corner, by the ``byte_`` pins
+``ring_station``    2,395, 362                 east of the middle, spread from x 520 to 2,990
+=================== ========================== ==============================================
+
+A centre is the mean position of the cells that keep the unit's name in the
+routed database of run 04. For ``rx_frontend`` the box of its pin registers is
+given instead.
 
 Power and clock
 ---------------
@@ -667,7 +697,7 @@ are the block's supply pins, fed by the chip's TopMetal2. The static drop
 limit is 3% per rail. Filler cells only, no decap.
 
 The clock enters at the south centre. A trunk runs north to the middle of the
-core and a spine east and west along the lanes. Leaves hold at most 8 sinks
+core and a spine east and west along its middle. Leaves hold at most 8 sinks
 (the kit's fanout limit). The bank's clock gate sits at the root of its
 branch. The SRAM clock pins have their own short branches and are clocked 0.8
 to 1.2 ns at slow before the registers' mean, which gives the read path that
