@@ -74,7 +74,7 @@ $(CHECK_OUT)/rc_layers.tsv: $(ROUTED_ODB) checks/rc_layers.tcl
 		> $(CHECK_OUT)/rc_layers.log 2>&1 || { tail -20 $(CHECK_OUT)/rc_layers.log; exit 1; }
 
 check-rc: $(CHECK_OUT)/rc_layers.tsv
-	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl
+	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl --min-length 100
 
 # The corner factors are those of flow/parasitics.tcl. The clock wire RC was
 # fitted on run 04 so that the placement estimate gives the registers' mean
@@ -83,7 +83,7 @@ RC_CORNERS := --corner-scale slow=1.12 --corner-scale typ=1 --corner-scale fast=
 CLOCK_WIRE_RC := 2.5178E-03,9.1160E-05
 
 rc-fit: $(CHECK_OUT)/rc_layers.tsv
-	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl --write flow/rc_table.tcl --source $(ROUTED_ODB) \
+	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl --min-length 100 --write flow/rc_table.tcl --source $(ROUTED_ODB) \
 		$(RC_CORNERS) --clock-wire $(CLOCK_WIRE_RC)
 
 test-rc:

@@ -176,11 +176,13 @@ def main():
     # The placement estimate has no vias and no pin wires and measures a Steiner
     # tree, so its signal wire RC is fitted per routed micron, vias included. Its
     # clock wire RC is given, fitted to the registers' mean clock arrival.
+    # It covers every net, whatever the length that the layers are judged from.
     fitted_wires = dict(wires)
-    routed_um = sum(total[1] for total in signal.values())
+    every_signal = totals(read_layers(args.layers, 0.0)[1], "signal")
+    routed_um = sum(total[1] for total in every_signal.values())
     if routed_um > 0:
-        fitted_wires["signal"] = (sum(total[4] for total in signal.values()) / routed_um / 1000.0,
-                                  sum(total[3] for total in signal.values()) / routed_um / 1000.0)
+        fitted_wires["signal"] = (sum(total[4] for total in every_signal.values()) / routed_um / 1000.0,
+                                  sum(total[3] for total in every_signal.values()) / routed_um / 1000.0)
     if args.clock_wire:
         fitted_wires["clock"] = args.clock_wire
     after = compare_layers(signal, fitted)

@@ -757,8 +757,9 @@ global place   0.5 ns  legalization, placement repair, the clock tree and routin
 placement      0.3 ns  clock skew, hold buffers and routing detours on long nets
 scan           0.3 ns  as placement, the scan muxes already timed
 clock tree     0.3 ns  routing detours on long nets and repair at global route
-global route   0.5 ns  the global-route estimate, 0.47 ns optimistic to 0.10 ns
-                       pessimistic against extraction on runs 03 and 04
+global route   0.5 ns  the global-route estimate, 0.21 ns pessimistic against
+                       extraction on run 04, and 0.47 ns optimistic on run 03 with a
+                       table fitted to all nets
 detail route   0.05 ns sign-off extracts the same wires with the same rules and corner
                        factors
 ECO            0.05 ns as detail route

@@ -56,7 +56,7 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
 set stream [open build/dbb/reports/6_1_grt.notes.txt w]
 puts $stream "stage 6_1_grt"
 puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
-puts $stream "setup margin: 0.5 ns, from the global-route estimate, which ranged from 0.47 ns optimistic to 0.10 ns pessimistic against extraction on runs 03 and 04 with the fitted table"
+puts $stream "setup margin: 0.5 ns, from the global-route estimate, 0.21 ns pessimistic against extraction on run 04 and 0.47 ns optimistic on run 03 with a table fitted to all nets"
 close $stream
 
 write_guides build/dbb/6_1_grt.guide
