@@ -3,7 +3,7 @@ CHECK_CASES := tests/cases/own
 RCX_RULES ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 ROUTED_ODB ?= build/dbb/6_final.odb
 
-.PHONY: checks test-checks check-scan-flush check-reset-known check-targets check-rc check-stage-margins rc-fit \
+.PHONY: doc-tables checks test-checks check-scan-flush check-reset-known check-targets check-rc check-stage-margins rc-fit \
 	test-scan-flush test-reset-known test-targets test-rc test-stage-margins check-tech-setup test-tech-setup
 
 checks: check-tech-setup check-scan-flush check-reset-known check-targets check-rc check-stage-margins
@@ -94,6 +94,14 @@ test-rc:
 		echo "rc_fit passed a Metal3 capacitance 23% low"; exit 1; fi
 	@grep -q "Metal3: estimate" $(CHECK_OUT)/test_rc.log
 	@echo "rc_fit rejected $(CHECK_CASES)/rc_table_metal3_low.tcl as expected"
+
+# margin and RC tables of the hand-off documents, from the run in the build folder
+# (make doc-tables RUN="run NN (commit ...)")
+doc-tables: $(CHECK_OUT)/rc_layers.tsv
+	@test -n "$(RUN)" || { echo "doc-tables needs RUN, the run and commit that the figures come from"; exit 1; }
+	python3 checks/rc_fit.py --layers $< --rc flow/rc_table.tcl --min-length 100 --rst doc/generated/rc_correlation.rst --run "$(RUN)"
+	python3 checks/stage_margins.py --reports build/dbb/reports --signoff build/signoff/dbb/report.json \
+		--rst doc/generated/margins.rst --run "$(RUN)"
 
 # stage margins against the extracted slack
 check-stage-margins:
