@@ -143,7 +143,7 @@ def rst_table(header, rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layers", default="build/dbb/checks/rc_layers.tsv")
-    parser.add_argument("--rc", default="build/kit/rc.tcl", help="the RC table that the flow reads")
+    parser.add_argument("--rc", default="flow/rc_table.tcl", help="the RC table that the flow reads")
     parser.add_argument("--write", help="write the fitted table here, and judge it in place of the given one")
     parser.add_argument("--source", default="", help="routed database named in the written table")
     parser.add_argument("--min-length", type=float, default=0.0)
