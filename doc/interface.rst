@@ -167,6 +167,78 @@ two dumps with the same bin and phase            the later one is dropped
 two dumps with equal metric                      the earlier one stays ahead
 ================================================ ===========================================================
 
+Outputs cycle by cycle
+----------------------
+
+The table gives what each output holds in every cycle, as far as the
+specification fixes it. A strobe is taken at the rising edge that samples it,
+from the third rising edge after ``rst_n`` rises.
+
+=============== ===================================================================
+output          value
+=============== ===================================================================
+``agc_gain``    32 from the assertion of ``rst_n`` until the first window end after
+                it. A window ends with every 256th strobe taken since the reset, and
+                the gain then takes the value of the rule in the specification (AGC)
+                for that window's counts and the configuration held by the core. The
+                new value is present before the next strobe can be taken, 8 cycles
+                after the strobe that ends the window, and holds until the next
+                window end.
+``byte_valid``  low from the assertion of ``rst_n``, and high only while a decoded
+                byte waits. The bytes offered are those of the reference model, in
+                order, and no others.
+``byte_data``   while ``byte_valid`` is high, the next byte of the reference model's
+                output. While ``byte_valid`` is low its value is not defined.
+``ring_out``    low while ``ring_rst_n`` is low, then bit 0 of the ring shift
+                register. It changes only at a ``ring_clk`` edge with a capture or a
+                shift accepted, and after a capture it gives the configuration
+                register in bits 129:0.
+``scan_out``    low before scan insertion. After insertion it carries the chain
+                ends and is not defined in ``func``.
+=============== ===================================================================
+
+The configuration register holds the reset values from the assertion of
+``ring_rst_n``, and after that the bits 129:0 of the shift register at every
+accepted ``ring_update``. The core holds the reset values from the assertion of
+``rst_n``. It takes the configuration register at most 16 ``ring_clk`` cycles
+after an accepted ``ring_update`` or after its own release, whichever is later.
+A transfer that a ring reset cuts short may or may not reach the core.
+
+Status after a reset
+--------------------
+
+Each rule holds for a status read whose capture falls in the interval given.
+
+======================================= =============================================
+capture                                 status
+======================================= =============================================
+at the first ``ring_clk`` edge that     bits 335:130 all 0, configuration at reset
+accepts commands after a ring reset     values
+while ``rst_n`` has been low for 4      ``core_reset`` 1
+``ring_clk`` cycles
+12 ``ring_clk`` cycles or more after    ``core_reset`` 0, ``search_state`` 0 or 1,
+the core's release, before 2,048        ``locked`` and ``frame_active`` 0,
+strobes have been taken                 ``round_count``, ``pass_cycles``,
+                                        ``drop_count``, ``frame_count``,
+                                        ``frame_aborts`` and ``top0`` to ``top3`` all 0
+======================================= =============================================
+
+The 12 cycles cover the release, the fall of an ack left over from before the
+reset and the status transfer that follows. No buffer can fill before 2,048
+strobes, so no pass, round, tracker start or frame can have happened.
+
+Every status read also meets these rules:
+
+- ``search_state`` is never 3, and ``locked`` is 1 only with ``search_state`` 2.
+- An entry of ``top0`` to ``top3`` that is not valid reads 0 in all its fields.
+  Valid entries come first, in order of falling metric.
+- ``top0`` to ``top3`` read 0 while ``round_count`` is 0.
+- ``pass_cycles`` is 0 until the first pass after a core reset ends, and
+  2,048 + LANES + 7 from then on.
+- Between two reads with no reset in between, ``round_count``,
+  ``frame_count`` and ``frame_aborts`` never go back (modulo 256), and
+  ``drop_count`` never falls.
+
 Resets
 ------
 

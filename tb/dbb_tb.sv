@@ -178,6 +178,7 @@ module dbb_tb;
     byte_total = int'(info[3]);
     passes = int'(info[7]);
     pass_length = 2047 + lanes;
+    case_loaded = 1'b1;
     if (lanes < 24 || lanes > 40 || strobe < 8 || sample_total > MAX_SAMPLES || byte_total > MAX_BYTES) begin
       fail($sformatf("case %s info out of range: lanes %0d strobe %0d samples %0d bytes %0d",
                      name, lanes, strobe, sample_total, byte_total));
@@ -199,6 +200,7 @@ module dbb_tb;
   bit take_pending = 1'b0;
   logic [7:0] take_data = '0;
   realtime first_valid_time = -1.0;
+  bit hold_on_offer = 1'b0;
 
   function automatic void expect_case_bytes(int count);
     expect_total = count;
@@ -242,12 +244,21 @@ module dbb_tb;
         1: byte_ready = 1'b0;
         default: byte_ready = 1'b1;
       endcase
+      if (byte_valid && bytes_taken >= expect_total) begin
+        fail($sformatf("byte %02x offered where none is expected (%0d taken)", byte_data, bytes_taken));
+      end else if (byte_valid && bytes_taken < MAX_BYTES && expect_compare[bytes_taken] &&
+                   byte_data !== expect_bytes[bytes_taken]) begin
+        fail($sformatf("byte %0d offered as %02x, expected %02x", bytes_taken, byte_data, expect_bytes[bytes_taken]));
+      end
       take_pending = byte_valid && byte_ready;
       take_data = byte_data;
       offer_held = byte_valid && !byte_ready;
       offer_data = byte_data;
       if (byte_valid && first_valid_time < 0.0) begin
         first_valid_time = now();
+        if (hold_on_offer) begin
+          ready_mode = 1;
+        end
       end
     end
   end
@@ -276,34 +287,6 @@ module dbb_tb;
     rx_valid = 1'b0;
   endtask
 
-  task automatic send_case_samples(int first, int count);
-    sender_busy = 1'b1;
-    @(negedge clk);
-    send_start_time = now();
-    for (int n = first; n < first + count; n++) begin
-      if (sender_stop) begin
-        break;
-      end
-      last_strobe_index = n;
-      strobe_sample(samples[n]);
-      repeat (strobe - 1) @(negedge clk);
-    end
-    sender_busy = 1'b0;
-  endtask
-
-  task automatic send_constant(int count, logic [11:0] value);
-    sender_busy = 1'b1;
-    @(negedge clk);
-    for (int n = 0; n < count; n++) begin
-      if (sender_stop) begin
-        break;
-      end
-      strobe_sample(value);
-      repeat (7) @(negedge clk);
-    end
-    sender_busy = 1'b0;
-  endtask
-
   // noise_range 0 gives full-scale noise, n gives I and Q in -n to n - 1
   int noise_range = 0;
 
@@ -318,41 +301,81 @@ module dbb_tb;
     return {i, q};
   endfunction
 
-  task automatic send_noise();
-    sender_busy = 1'b1;
-    @(negedge clk);
-    while (!sender_stop) begin
-      strobe_sample(noise_sample());
-      repeat (7) @(negedge clk);
+  // background sender
+  typedef enum int {SEND_IDLE, SEND_CASE, SEND_CONSTANT, SEND_NOISE} send_kind_t;
+
+  send_kind_t send_kind = SEND_IDLE;
+  int send_next = 0;
+  int send_end = 0;
+  int send_interval = 8;
+  int send_countdown = 0;
+  logic [11:0] send_value = '0;
+  realtime send_armed = 0.0;
+  bit send_started = 1'b0;
+
+  always @(negedge clk) begin
+    if (send_kind != SEND_IDLE && now() > send_armed) begin
+      if (send_countdown > 0) begin
+        rx_valid = 1'b0;
+        send_countdown--;
+      end else if (sender_stop || (send_kind != SEND_NOISE && send_next == send_end)) begin
+        rx_valid = 1'b0;
+        send_kind = SEND_IDLE;
+        sender_busy = 1'b0;
+      end else begin
+        if (!send_started) begin
+          send_start_time = now();
+          send_started = 1'b1;
+        end
+        case (send_kind)
+          SEND_CASE: begin
+            last_strobe_index = send_next;
+            send_value = samples[send_next];
+          end
+          SEND_NOISE: send_value = noise_sample();
+          default: ;
+        endcase
+        rx_i = send_value[11:6];
+        rx_q = send_value[5:0];
+        rx_valid = 1'b1;
+        send_next++;
+        send_countdown = send_interval - 1;
+      end
     end
-    sender_busy = 1'b0;
+  end
+
+  // the first strobe follows at the next falling clk edge
+  task automatic start_sender(send_kind_t kind, int first, int count, int interval, logic [11:0] value);
+    send_next = first;
+    send_end = first + count;
+    send_interval = interval;
+    send_countdown = 0;
+    send_value = value;
+    send_armed = now();
+    send_started = 1'b0;
+    sender_busy = 1'b1;
+    send_kind = kind;
   endtask
 
-  // busy is raised before the fork so that waits on it cannot pass early
   task automatic start_case_samples(int first, int count);
-    sender_busy = 1'b1;
-    fork
-      send_case_samples(first, count);
-    join_none
+    start_sender(SEND_CASE, first, count, strobe, '0);
   endtask
 
   task automatic start_constant(int count, logic [11:0] value);
-    sender_busy = 1'b1;
-    fork
-      send_constant(count, value);
-    join_none
+    start_sender(SEND_CONSTANT, 0, count, 8, value);
   endtask
 
   task automatic start_noise();
-    sender_busy = 1'b1;
-    fork
-      send_noise();
-    join_none
+    start_sender(SEND_NOISE, 0, 0, 8, '0);
+  endtask
+
+  task automatic wait_sender_start();
+    while (!send_started && sender_busy) @(negedge clk);
   endtask
 
   task automatic stop_sender();
     sender_stop = 1'b1;
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     sender_stop = 1'b0;
   endtask
 
@@ -392,6 +415,189 @@ module dbb_tb;
       end
     join_none
   endtask
+
+  // reset release as seen at the ports: the logic runs after the second rising edge that follows
+  // the release of the reset input, and inputs are taken from the third
+  int core_edges = 0;
+  int ring_edges = 0;
+  realtime core_assert_time = 0.0;
+  realtime core_release_time = 0.0;
+  realtime ring_release_time = 0.0;
+  int core_samples = 0;
+
+  function automatic bit core_running();
+    return rst_n && core_edges == 2;
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_assert_time = now();
+  end
+
+  // configuration held by the core
+  localparam real FLIGHT_NS = 16.0 * RING_PERIOD;
+  localparam real FOREVER_NS = 1.0e15;
+
+  config_t cfg_settled = CONFIG_RESET;
+  config_t cfg_landing = CONFIG_RESET;
+  real cfg_settle = 0.0;
+
+  // a transfer cut by a ring reset may or may not have reached the core
+  config_t cfg_cut = CONFIG_RESET;
+  bit cfg_cut_valid = 1'b0;
+
+  function automatic void settle_config();
+    if (now() >= cfg_settle) begin
+      cfg_settled = cfg_landing;
+      cfg_cut_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void send_config(config_t value);
+    settle_config();
+    if (cfg_settle == FOREVER_NS) begin
+      cfg_cut = cfg_landing;
+      cfg_cut_valid = 1'b1;
+    end
+    cfg_landing = value;
+    cfg_settle = now() + FLIGHT_NS;
+  endfunction
+
+  // ring model at the ports
+  logic [RING_BITS-1:0] ring_model = '0;
+  logic [RING_BITS-1:0] ring_known = '1;
+  config_t ring_register = CONFIG_RESET;
+
+  realtime capture_time = 0.0;
+  realtime capture_core_release = 0.0;
+  realtime capture_core_assert = 0.0;
+  realtime capture_ring_release = 0.0;
+  bit capture_core_running = 1'b0;
+  bit capture_core_low = 1'b0;
+  int capture_core_samples = 0;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_edges = 0;
+      ring_model = '0;
+      ring_known = '1;
+      ring_register = CONFIG_RESET;
+      if (now() < cfg_settle) begin
+        cfg_settle = FOREVER_NS;
+      end
+    end else if (ring_edges < 2) begin
+      ring_edges++;
+      if (ring_edges == 2) begin
+        ring_release_time = now();
+      end
+    end else if (ring_capture) begin
+      ring_model = {{(RING_BITS - CONFIG_BITS){1'b0}}, ring_register};
+      ring_known = {{(RING_BITS - CONFIG_BITS){1'b0}}, {CONFIG_BITS{1'b1}}};
+      capture_time = now();
+      capture_core_release = core_release_time;
+      capture_core_assert = core_assert_time;
+      capture_ring_release = ring_release_time;
+      capture_core_running = core_running();
+      capture_core_low = !rst_n;
+      capture_core_samples = core_samples;
+    end else if (ring_shift) begin
+      ring_model = {ring_in, ring_model[RING_BITS-1:1]};
+      ring_known = {1'b1, ring_known[RING_BITS-1:1]};
+    end else if (ring_update) begin
+      ring_register = ring_model[CONFIG_BITS-1:0];
+      if (core_running()) begin
+        send_config(ring_register);
+      end
+    end
+  end
+
+  // gain loop model
+  logic [5:0] gain_expected = 6'd32;
+  logic [5:0] gain_settled_rule = 6'd32;
+  logic [5:0] gain_landing_rule = 6'd32;
+  logic [5:0] gain_cut_rule = 6'd32;
+  int gain_change_edges = 0;
+  int window_samples = 0;
+  int window_high = 0;
+  int window_mid = 0;
+
+  task automatic gain_window_end();
+    settle_config();
+    gain_settled_rule = agc_rule(gain_expected, cfg_settled, window_high, window_mid);
+    gain_landing_rule = (now() < cfg_settle) ? agc_rule(gain_expected, cfg_landing, window_high, window_mid)
+                                             : gain_settled_rule;
+    gain_cut_rule = cfg_cut_valid ? agc_rule(gain_expected, cfg_cut, window_high, window_mid) : gain_settled_rule;
+    gain_change_edges = 8;
+    window_samples = 0;
+    window_high = 0;
+    window_mid = 0;
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_edges = 0;
+      core_samples = 0;
+      gain_expected = 6'd32;
+      gain_change_edges = 0;
+      window_samples = 0;
+      window_high = 0;
+      window_mid = 0;
+      cfg_settled = CONFIG_RESET;
+      cfg_landing = CONFIG_RESET;
+      cfg_settle = 0.0;
+      cfg_cut_valid = 1'b0;
+    end else if (core_edges < 2) begin
+      core_edges++;
+      if (core_edges == 2) begin
+        core_release_time = now();
+        send_config(ring_register);
+      end
+    end else if (rx_valid) begin
+      core_samples++;
+      window_samples++;
+      window_high += (sample_level({rx_i, rx_q}) >= 24) ? 1 : 0;
+      window_mid += (sample_level({rx_i, rx_q}) >= 12) ? 1 : 0;
+      if (window_samples == WINDOW) begin
+        gain_window_end();
+      end
+    end
+  end
+
+  // the gain may take its new value at any edge before the next strobe can be taken
+  always @(negedge clk) begin
+    if (!core_running()) begin
+      if (agc_gain !== 6'd32) begin
+        fail($sformatf("agc_gain %0d before the core runs, expected 32", agc_gain));
+      end
+    end else if (gain_change_edges > 1) begin
+      gain_change_edges--;
+      if (agc_gain !== gain_expected && agc_gain !== gain_settled_rule && agc_gain !== gain_landing_rule &&
+          agc_gain !== gain_cut_rule) begin
+        fail($sformatf("agc_gain %0d at a window end, expected %0d or %0d (before %0d)", agc_gain,
+                       gain_settled_rule, gain_landing_rule, gain_expected));
+      end
+    end else if (gain_change_edges == 1) begin
+      gain_change_edges = 0;
+      if (agc_gain === gain_landing_rule && agc_gain !== gain_settled_rule) begin
+        cfg_settled = cfg_landing;
+        cfg_settle = 0.0;
+      end else if (agc_gain !== gain_settled_rule && agc_gain !== gain_landing_rule && agc_gain !== gain_cut_rule) begin
+        fail($sformatf("agc_gain %0d after a window end, the rule gives %0d (or %0d while new configuration lands)",
+                       agc_gain, gain_settled_rule, gain_landing_rule));
+      end
+      gain_expected = agc_gain;
+    end else if (agc_gain !== gain_expected) begin
+      fail($sformatf("agc_gain %0d inside a window, expected %0d", agc_gain, gain_expected));
+      gain_expected = agc_gain;
+    end
+  end
+
+  // ring_out against the ring model
+  always @(negedge ring_clk) begin
+    if (ring_rst_n && ring_known[0] && ring_out !== ring_model[0]) begin
+      fail($sformatf("ring_out %b, the ring model holds %b", ring_out, ring_model[0]));
+      ring_known[0] = 1'b0;
+    end
+  end
 
   // ring_out only moves on a capture or shift
   bit ring_moved = 1'b0;
@@ -469,7 +675,107 @@ module dbb_tb;
     status_sample = last_strobe_index;
     ring_read(ring_word);
     status = ring_word[RING_BITS-1:132];
+    check_status_read();
   endtask
+
+  // rules that every status read must meet
+  bit case_loaded = 1'b0;
+  bit aborts_allowed = 1'b0;
+  bit previous_valid = 1'b0;
+  status_t previous_status;
+  realtime previous_capture = 0.0;
+  realtime previous_release = 0.0;
+
+  function automatic bit top_cleared();
+    for (int r = 0; r < 4; r++) begin
+      if (status.top[r] !== '0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit counters_cleared();
+    return status.search_state != 2'd2 && !status.locked && !status.frame_active && status.round_count == 0 &&
+           status.pass_cycles == 0 && status.drop_count == 0 && status.frame_count == 0 &&
+           status.frame_aborts == 0 && top_cleared();
+  endfunction
+
+  function automatic void check_status_read();
+    bit ring_settled;
+    bit settled;
+    ring_settled = capture_time - capture_ring_release >= 3.0 * RING_PERIOD;
+
+    // core reset, as long as it spans the synchronizer of the ring
+    if (ring_settled && capture_core_low && capture_time - capture_core_assert >= 4.0 * RING_PERIOD &&
+        ring_word[130] !== 1'b1) begin
+      fail("core_reset reads 0 while rst_n has been low for 4 ring cycles");
+    end
+
+    // reset values until a buffer can have filled
+    if (capture_core_running && capture_time - capture_core_release >= 12.0 * RING_PERIOD &&
+        capture_core_samples < 2048) begin
+      if (ring_word[130] !== 1'b0 || !counters_cleared()) begin
+        fail($sformatf("status %0d samples after a core reset: core_reset %b search_state %0d locked %b frame_active %b round_count %0d pass_cycles %0d drop_count %0d frame_count %0d frame_aborts %0d top0 %s",
+                       capture_core_samples, ring_word[130], status.search_state, status.locked,
+                       status.frame_active, status.round_count, status.pass_cycles, status.drop_count,
+                       status.frame_count, status.frame_aborts, peak_text(status.top[0])));
+      end
+    end
+
+    // fields that agree with one another
+    if (status.search_state == 2'd3) begin
+      fail("search_state 3");
+    end
+    if (status.locked && status.search_state != 2'd2) begin
+      fail($sformatf("locked with search_state %0d", status.search_state));
+    end
+    for (int r = 0; r < 4; r++) begin
+      if (!status.top[r].valid && status.top[r] !== '0) begin
+        fail($sformatf("top%0d not valid but not cleared: %s", r, peak_text(status.top[r])));
+      end
+      if (r > 0 && status.top[r].valid && (!status.top[r - 1].valid || status.top[r - 1].metric < status.top[r].metric)) begin
+        fail($sformatf("top%0d %s out of order after %s", r, peak_text(status.top[r]), peak_text(status.top[r - 1])));
+      end
+    end
+    if (status.round_count == 0 && !top_cleared()) begin
+      fail($sformatf("top0 %s before a round has ended", peak_text(status.top[0])));
+    end
+    if (lanes != 0 && status.pass_cycles != 0 && int'(status.pass_cycles) != 2048 + lanes + 7) begin
+      fail($sformatf("pass_cycles %0d, expected 0 or %0d", status.pass_cycles, 2048 + lanes + 7));
+    end
+
+    // counters only move forward between resets, once the ring's copy has caught up with a reset
+    settled = capture_core_running && capture_time - capture_core_release >= 12.0 * RING_PERIOD;
+    if (previous_valid && settled && capture_core_release == previous_release && capture_ring_release < previous_capture) begin
+      if (8'(status.round_count - previous_status.round_count) >= 8'd128 ||
+          8'(status.frame_count - previous_status.frame_count) >= 8'd128 ||
+          8'(status.frame_aborts - previous_status.frame_aborts) >= 8'd128 ||
+          status.drop_count < previous_status.drop_count) begin
+        fail($sformatf("counters went back: round_count %0d to %0d, frame_count %0d to %0d, frame_aborts %0d to %0d, drop_count %0d to %0d",
+                       previous_status.round_count, status.round_count, previous_status.frame_count,
+                       status.frame_count, previous_status.frame_aborts, status.frame_aborts,
+                       previous_status.drop_count, status.drop_count));
+      end
+    end
+    previous_valid = settled;
+    previous_status = status;
+    previous_capture = capture_time;
+    previous_release = capture_core_release;
+
+    // the model's frame and drop counts bound every read of a case run
+    if (case_loaded) begin
+      if (info[5] != '1 && 32'(status.frame_count) > info[5]) begin
+        fail($sformatf("frame_count %0d, the model opens %0d", status.frame_count, info[5]));
+      end
+      if (info[4] != '1 && 32'(status.drop_count) > info[4]) begin
+        fail($sformatf("drop_count %0d, the model drops %0d", status.drop_count, info[4]));
+      end
+      if (!aborts_allowed && status.frame_aborts != 0) begin
+        fail($sformatf("frame_aborts %0d while the signal is present", status.frame_aborts));
+      end
+    end
+  endfunction
 
   function automatic config_t ring_config();
     return ring_word[CONFIG_BITS-1:0];
@@ -680,7 +986,7 @@ module dbb_tb;
 
   task automatic stop_polling();
     poll_stop = 1'b1;
-    wait (!poll_busy);
+    while (poll_busy) @(negedge ring_clk);
     poll_stop = 1'b0;
   endtask
 
@@ -745,7 +1051,7 @@ module dbb_tb;
   task automatic restart_mid_decode();
     int taken;
 
-    wait (bytes_taken >= 8);
+    while (bytes_taken < 8) @(negedge ring_clk);
     core_reset_assert();
     sender_stop = 1'b1;
     taken = bytes_taken;
@@ -758,7 +1064,7 @@ module dbb_tb;
     state_watch = 1'b0;
     stop_polling();
     core_reset_release();
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     sender_stop = 1'b0;
     wait_landed(case_config, "resend after a core reset during decoding");
     read_status();
@@ -805,13 +1111,13 @@ module dbb_tb;
     if (restart) begin
       restart_mid_decode();
     end
-    wait (bytes_taken >= expect_total);
+    while (bytes_taken < expect_total) @(negedge ring_clk);
     stop_polling();
     end_state_watch(name);
     if (tap_change) begin
       check_tap_change();
     end
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     if (!first_round_seen) begin
       fail("no round finished during the run");
     end
@@ -850,7 +1156,7 @@ module dbb_tb;
     fork
       poll_status(1'b1);
     join_none
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     stop_polling();
     end_state_watch(name);
     if (!first_round_seen) begin
@@ -914,16 +1220,18 @@ module dbb_tb;
       poll_status(1'b1);
     join_none
 
-    wait (first_valid_time >= 0.0);
-    ready_mode = 1;
-    hold_start = now();
-    repeat (hold_cycles) @(negedge clk);
+    hold_on_offer = 1'b1;
+    while (first_valid_time < 0.0) @(negedge ring_clk);
+    hold_start = first_valid_time;
+    while (now() < hold_start + real'(hold_cycles - 16) * period) @(negedge ring_clk);
+    while (now() < hold_start + (real'(hold_cycles) - 0.5) * period) @(negedge clk);
     ready_mode = 0;
+    hold_on_offer = 1'b0;
     hold_end = now();
     note($sformatf("byte_ready held low for %0d cycles from the first byte offered", hold_cycles));
 
-    wait (!sender_busy);
-    wait (bytes_taken >= expect_total);
+    while (sender_busy) @(negedge ring_clk);
+    while (bytes_taken < expect_total) @(negedge ring_clk);
     stop_polling();
     end_state_watch("backpressure");
     quiet_tail();
@@ -965,6 +1273,7 @@ module dbb_tb;
     end
 
     // noise of a few LSB, far below the search threshold
+    aborts_allowed = 1'b1;
     noise_range = 8;
     start_noise();
     noise_start = now();
@@ -1143,7 +1452,7 @@ module dbb_tb;
     ring_load(ring_word_t'(raised));
 
     // land the new threshold in the middle of the signal's pass
-    wait (sender_busy);
+    wait_sender_start();
     land_time = send_start_time + (2047.0 * strobe + 4.0 + signal_pass * pass_length + pass_length / 2.0) * period;
     while (now() < land_time - 2.0 * RING_PERIOD) begin
       @(negedge ring_clk);
@@ -1240,14 +1549,14 @@ module dbb_tb;
     start_case_samples(0, sample_total);
 
     // mid-pass
-    wait (sender_busy);
+    wait_sender_start();
     reset_time = send_start_time + (2047.0 * strobe + 4.0 + (passes > 1 ? 1.5 : 0.5) * pass_length) * period;
     while (now() < reset_time) @(negedge clk);
     core_reset_assert();
     sender_stop = 1'b1;
     repeat (12) @(negedge clk);
     core_reset_release();
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     sender_stop = 1'b0;
     note("core reset in the middle of a pass");
     wait_landed(case_config, "resend after a reset mid-pass");
@@ -1319,7 +1628,7 @@ module dbb_tb;
     ring_write(value);
     wait_landed(value, "configuration before a 10 ns core reset");
     start_constant(WINDOW + 8, 12'd0);
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     if (agc_gain !== PULSE_GAIN) begin
       fail($sformatf("agc_gain %0d before the 10 ns core reset, agc_init %0d written", agc_gain, PULSE_GAIN));
     end
@@ -1588,7 +1897,7 @@ module dbb_tb;
     ready_mode = 0;
     start_case_samples(0, sample_total);
 
-    wait (bytes_taken >= 100);
+    while (bytes_taken < 100) @(negedge ring_clk);
     ready_mode = 1;
     read_status();
     if (!status.frame_active) begin
@@ -1610,7 +1919,7 @@ module dbb_tb;
       fail("core_reset reads 0 while rst_n is low");
     end
     core_reset_release();
-    wait (!sender_busy);
+    while (sender_busy) @(negedge ring_clk);
     sender_stop = 1'b0;
     ready_mode = 0;
 
@@ -1680,9 +1989,9 @@ module dbb_tb;
       ring_reset_pulse(1);
       ring_read(ring_word);
       status = ring_word[RING_BITS-1:132];
-      if (ring_config() !== CONFIG_RESET || ring_word[131] || ring_word[130]) begin
-        fail($sformatf("capture in the first ring cycle after reset: configuration %h update_pending %b core_reset %b",
-                       ring_config(), ring_word[131], ring_word[130]));
+      if (ring_config() !== CONFIG_RESET || ring_word[RING_BITS-1:CONFIG_BITS] !== '0) begin
+        fail($sformatf("capture in the first ring cycle after reset: configuration %h, bits 335:130 %h",
+                       ring_config(), ring_word[RING_BITS-1:CONFIG_BITS]));
       end
       wait_windows(2);
       if (agc_gain !== gain_now && agc_gain !== value.agc_init) begin
@@ -1798,6 +2107,11 @@ module dbb_tb;
     last_strobe_index = -1;
     noise_range = 0;
     case_config = CONFIG_RESET;
+    case_loaded = 1'b0;
+    aborts_allowed = 1'b0;
+    previous_valid = 1'b0;
+    lanes = 0;
+    foreach (info[k]) info[k] = '1;
   endtask
 
   task automatic run_test(string name);
