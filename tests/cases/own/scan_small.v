@@ -9,6 +9,7 @@ module scan_small (clk, ring_clk, rst_n, ring_rst_n, scan_en, test_mode, data_in
   output data_out;
   input [1:0] scan_in;
   output [1:0] scan_out;
+  wire scan_out0_gated;
   wire clk_root;
   wire clk_leaf;
   wire clk_gated;
@@ -50,12 +51,13 @@ module scan_small (clk, ring_clk, rst_n, ring_rst_n, scan_en, test_mode, data_in
   sg13g2_dlygate4sd3_1 link1_delay (.A(\core.state[1] ), .X(link1));
   sg13g2_sdfrbpq_1 \core.state[2]$_DFF_PN0_  (.Q(\core.state[2] ), .CLK(clk_gated_leaf), .RESET_B(reset), .SCD(link1), .D(next2), .SCE(scan_en));
   sg13g2_sdfrbpq_1 \core.state[3]$_DFF_PN0_  (.Q(\core.state[3] ), .CLK(clk_gated), .RESET_B(reset), .SCD(\core.state[2] ), .D(next3), .SCE(scan_en));
-  sg13g2_buf_2 scan_out0_buffer (.A(\core.state[3] ), .X(scan_out[0]));
+  sg13g2_and2_1 scan_out0_gate (.A(\core.state[3] ), .B(scan_en), .X(scan_out0_gated));
+  sg13g2_buf_2 scan_out0_buffer (.A(scan_out0_gated), .X(scan_out[0]));
 
   sg13g2_sdfrbpq_1 \ring.state[0]$_DFF_PN0_  (.Q(\ring.state[0] ), .CLK(ring_clk_leaf), .RESET_B(ring_rst_n), .SCD(scan_in[1]), .D(data_in), .SCE(scan_en));
   sg13g2_buf_1 link2_buffer (.A(\ring.state[0] ), .X(link2));
   sg13g2_sdfrbpq_1 \ring.state[1]$_DFF_PN0_  (.Q(\ring.state[1] ), .CLK(ring_clk_leaf), .RESET_B(ring_rst_n), .SCD(link2), .D(\ring.state[0] ), .SCE(scan_en));
   sg13g2_sdfrbpq_1 \ring.state[2]$_DFF_PN0_  (.Q(\ring.state[2] ), .CLK(ring_clk), .RESET_B(ring_rst_n), .SCD(\ring.state[1] ), .D(\ring.state[1] ), .SCE(scan_en));
-  assign scan_out[1] = \ring.state[2] ;
+  sg13g2_and2_1 scan_out1_gate (.A(\ring.state[2] ), .B(scan_en), .X(scan_out[1]));
   assign data_out = \core.state[3] ;
 endmodule
