@@ -4,13 +4,14 @@ Tormentil-DBB integration notes
 Tormentil-DBB is delivered as one flat hard block, ``dbb``, for the chip's
 top level. It sits between the radio to the south and the MCU subsystem to the
 north, with its long axis east-west. It is built on IHP SG13G2 with seven SRAM
-macros and about 69,500 placed cells (run 04). The function and the port
+macros and 68,936 placed cells (run 05). The function and the port
 behaviour are in the Tormentil-DBB specification and the Tormentil-DBB
 interface, and the kit set-up is in Technology set-up.
 
-Figures below come from run 04 (frozen RTL, ECO at commit 4a81ccf) unless
-another run is named. The runs are recorded in Runs and in Run 04: frozen RTL,
-routed and signed off whole.
+Figures below come from run 05 (frozen RTL, built from an empty build folder
+at commit 7769006 and signed off at commit e29a5aa) unless another run is
+named. The runs are recorded in Runs and in Run 05: closure on the frozen
+RTL.
 
 Outline
 -------
@@ -69,7 +70,7 @@ east  Metal3 20   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 west  none   0
 ===== ====== ==== ================================================================
 
-The positions in the run 04 layout (``6_final.def``) are these:
+The positions in the run 05 layout (``6_final.def``) are these:
 
 ============================================== ===== ============================================
 ports                                          edge  position along the edge (um)
@@ -102,7 +103,7 @@ VSS TopMetal1 49     23.68                      75.6 um 2.2 um
 === ========= ====== ========================== ======= ======
 
 The straps span y = 11.1 um to 741.1 um, except the VDD strap at x =
-1,825.46 um, which stops at y = 144.27 um in run 04.
+1,825.46 um, which stops at y = 144.27 um.
 
 The sign-off IR check takes the chip's TopMetal2 straps to run east-west every
 140 um for each rail, VDD at y = 70 + 140k um and VSS at y = 140 + 140k um.
@@ -112,7 +113,7 @@ check. The chip must place its TopMetal2 straps at these heights, or the feed
 points must be written again and the IR check rerun.
 
 ==== ========================== ===================
-rail chip strap heights, y (um) feed points, run 04
+rail chip strap heights, y (um) feed points, run 05
 ==== ========================== ===================
 VDD  70, 210, 350, 490, 630     241
 VSS  140, 280, 420, 560, 700    245
@@ -138,7 +139,7 @@ VSS  1.10 mV (0.092%)            36 mV  34.9 mV
 
 The worst VDD point is a clock leaf buffer near (178.8, 702.6) um and the
 worst VSS point a clock buffer near (2,772.2, 389.7) um. The drop is static
-and rests on the typical power of run 04 (68.9 mW, about 57 mA).
+and rests on the typical power of run 05 (68.8 mW, about 57 mA).
 
 Clocks
 ------
@@ -151,17 +152,18 @@ and is a four-phase handshake through two-stage synchronizers.
 ``clk`` enters at the south centre. A trunk runs north to the middle of the
 core and a spine east and west, with the bank's clock gate beside the spine
 buffer at the root of its branch. Leaves drive at most 8 sinks. ``ring_clk``
-enters at the north-east and has a tree of its own. Run 04 measured a register
-skew of 81 ps at typical (plan 150 ps) and 128 ps at slow. The clock trees'
+enters at the north-east and has a tree of its own. Run 05 measured a ``clk``
+register skew of 112 ps at typical (plan 150 ps) and 161 ps at slow. The
+``ring_clk`` registers spread over 259 ps at typical, over the plan, because a
+branch of 85 of them arrives 0.2 ns after the rest. The ring's 50 ns period
+leaves its paths tens of ns of slack either way. The clock trees'
 insertion delays at each corner are given in the Liberty views.
 
 The SRAM clock pins have their own branch from a buffer at the ``clk`` pin,
 with a buffer beside each macro's clock pin. They are planned to lead the mean
 register clock by 0.8 to 1.2 ns at slow, which gives the SRAM read path the
-time that its 5.3 ns access leaves short. In run 04 ``ileave`` led by
-0.692 ns and ``surv0`` by 0.696 ns, and the other five by 0.946 to 0.950 ns.
-Run 04 still met setup at slow (+0.143 ns) and hold (+0.046 ns). The lead is
-being closed again and stays on the sign-off pending list until then.
+time that its 5.3 ns access leaves short. In run 05 the seven SRAM clocks led
+by 0.965 to 1.119 ns at slow, and by 0.599 to 0.715 ns at typical.
 
 Port budgets
 ------------
@@ -248,7 +250,7 @@ ninth chain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain
 mixes clocks, and no chain begins or ends on a synchronizer's first stage.
 
 ======= ========= ==============
-chain   clock     flops, run 04
+chain   clock     flops, run 05
 ======= ========= ==============
 0       clk       876
 1, 2, 3 clk       877 each
@@ -257,7 +259,7 @@ chain   clock     flops, run 04
 8       ring_clk  811
 ======= ========= ==============
 
-Run 04 has 7,825 scan flops, so a full load takes 877 shift cycles. Each
+Run 05 has 7,825 scan flops, so a full load takes 877 shift cycles. Each
 ``scan_in`` pin drives its chain through a buffer. Each ``scan_out`` pin is
 driven through a buffer by an AND of the last flop and ``scan_en``, so it
 reads 0 in ``func``.
@@ -267,7 +269,7 @@ clocks at 50 ns, and holds both resets released. ``scan_en`` opens the clock
 gates through their test enable. ``test_mode`` bypasses both reset
 synchronizers and holds every SRAM's memory enable low. The SRAMs' BIST ports
 are tied off and ``A_DLY`` is tied to 1. The own scan flush check shifted all
-nine chains of the run 04 netlist with 0 failures.
+nine chains of the run 05 netlist with 0 failures.
 
 Resets
 ------
@@ -311,13 +313,13 @@ Not checked
 - The kit's extra DRC rules were not run (``extra_rules = false`` in the
   sign-off configuration). Their last part had not finished after 110 minutes
   on this die, and a release of over 10,000 cells leaves them out too. The
-  main rules passed with 0 markers in run 04.
+  main rules passed with 0 markers in run 05.
 - The density rules were not checked. The tech LEF asks for 35% to 60% metal
   density on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2. The
   flow places no metal fill, so the chip's fill step must cover the block.
 - The inside of the SRAM macros is a black box to DRC and LVS.
 - Power and IR drop rest on the typical corner alone and are estimates. The
-  68.9 mW of run 04 comes from a zero-delay workload run, which leaves out
+  68.8 mW of run 05 comes from a zero-delay workload run, which leaves out
   glitch power.
 - The slow and fast parasitics are the nominal extraction scaled by 12%,
   because the kit's extraction rules have a nominal corner only.
@@ -328,17 +330,23 @@ Not checked
 Known weaknesses
 ----------------
 
-- Power at typical is 68.9 mW in run 04 against 51.6 mW in run 03. The frame
-  synchronizer's 256-value history and its unit ring turn in every cycle, even
-  while the tracker is idle. The RTL is frozen and this is not changed.
-- The lanes' placement arrangement is being settled. In run 04 the lanes sit
-  in the west half of the core (91% of their cells west of the centre line)
-  and ``ring_station`` near the centre, where the specification, Floorplan,
-  places the lanes along the middle band and the ring station at the
-  north-east corner.
-- The global-route estimate's pessimism is being settled. In run 04 it reads
-  0.78 ns worse than extraction (-0.637 ns against +0.143 ns), against 0.01 ns
-  in run 03.
-- The bench time over its guide is being settled. In run 04 the bench runs
-  took 70 s in all, against the 40 s above which sign-off warns that gate-level
-  simulation and mutation testing become slow.
+- Power at typical is 68.8 mW in run 05 (68.9 mW in run 04) against 51.6 mW
+  in run 03. The frame synchronizer's 256-value history and its unit ring turn
+  in every cycle, even while the tracker is idle. The RTL is frozen and this is
+  not changed.
+- The lanes are not in index order. The placer puts them in three groups by
+  broadcast register in the west half, and ``ring_station`` sits east of the
+  middle. Lane fences kept the order but cost more than 3 ns of setup at global
+  placement, so the specification, Floorplan, now describes the placer's
+  arrangement.
+- The global-route estimate reads nets under 25 um 22 to 70% high and read the
+  ``cap_b1`` memory enable path at least 0.36 ns optimistic in run 05. Its
+  worst path was within 0.26 ns of the sign-off figure.
+- The bench runs take 45 s against the 40 s above which sign-off warns that
+  gate-level simulation and mutation testing become slow. ``sf8192`` alone
+  takes 18 s, because its sync word is 655,000 samples.
+- One SRAM output, ``cap_a0`` A_DOUT[42], drives 73.84 fF at slow against its
+  64 fF limit in run 05. Its read register stands east of the macro at the end
+  of a long wire.
+- The mutant bar is missed (25 of 30 against 26). The five survivors change no
+  port within a short run, and their reasons are on the sign-off pending list.

@@ -59,3 +59,24 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - 0 router markers, 0 DRC markers (main rules)
      - 69,471
      - 2,664,514
+   * - `lane regions <lane_regions.rst>`_
+     - run 04's netlist
+     - global placement with lane fences, placement
+     - -3.362 / -3.470 at global placement, -0.461 / -2.004 placed (against -0.222 and +0.049)
+     - -84.055 / -322.934
+     - not compared
+     - not routed
+     - not run
+     - as run 04
+     - 2,664,514
+   * - `05 <05_closure.rst>`_
+     - 7769006 (build from empty), 720428c (sign-off)
+     - whole flow from an empty build folder, ECO, views, whole sign-off
+     - RUN05_SETUP (extracted)
+     - 0
+     - RUN05_HOLD (sign-off)
+     - 0
+     - RUN05_DRC
+     - RUN05_CELLS
+     - 2,664,514
+
