@@ -131,14 +131,14 @@ the feed points to the cells alone. The drop in the chip's grid between its
 pads and the feed points comes on top and must fit in what is left.
 
 ==== =========================== ====== =================
-rail block drop, run 04, typical budget left for the chip
+rail block drop, run 05, typical budget left for the chip
 ==== =========================== ====== =================
-VDD  1.32 mV (0.110%)            36 mV  34.7 mV
-VSS  1.10 mV (0.092%)            36 mV  34.9 mV
+VDD  1.50 mV (0.125%)            36 mV  34.5 mV
+VSS  1.13 mV (0.094%)            36 mV  34.9 mV
 ==== =========================== ====== =================
 
-The worst VDD point is a clock leaf buffer near (178.8, 702.6) um and the
-worst VSS point a clock buffer near (2,772.2, 389.7) um. The drop is static
+The worst VDD point is a filler at the west core edge near (12.0, 408.2) um
+and the worst VSS point a clock buffer near (3,179.8, 525.8) um. The drop is static
 and rests on the typical power of run 05 (68.8 mW, about 57 mA).
 
 Clocks

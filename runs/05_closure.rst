@@ -105,7 +105,49 @@ balances ``clk`` only.
 Sign-off
 --------
 
-SIGNOFF_LINES
+The whole run at commit 720428c, with the new bench::
+
+    FAIL  electrical   15 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_search.cap_a0.u_macro/A_DOUT[42] 73.84 fF (at most 64)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_search.cap_a0.u_macro/A_DOUT[42] 66.39 fF (at most 64)
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL dbb (not signed off): 27 passed; failed: electrical; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.255 ns at slow, hold +0.040 ns at fast, shift +6.033 ns, routing 0
+markers, antenna, DRC 0 markers (main rules), LVS 12 of 12, IR drop 0.125%
+(1.50 mV), power 68.8 mW, gatesim 24 of 24, bench 16 of 16, coverage 98.6% of
+lines and 98.1% of branches, mutants 25 of 30 (control 17 of 20).
+
+``A_DOUT[42]`` of ``cap_a0`` drives its read register at x = 1,380 um, east of
+the macro, over a long wire. The ECO stage's third round still found one pin
+over its limit, buffered it and routed the SRAM pin nets again, and then
+stopped without checking the result, so the new route of this net went
+unseen. The next run's ECO must check once more after its last round. The
+pin stands in ``signoff/pending``, and the whole run at commit e29a5aa, with
+``--record``::
+
+    RUN3_LINES
+
+``signoff run signoff/dbb.toml --release`` on the same database at commit
+720428c, where the SRAM pin was not yet listed::
+
+    FAIL  electrical   15 of 19 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL dbb (not signed off): 27 passed; failed: mutants, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+Views
+-----
+
+``make views`` wrote the eleven views (sizes in the README) and read each of
+them back in OpenROAD, from ``build/dbb/reports/views_readback.txt``::
+
+    readback dbb.lef: 58 signal pins, supplies VDD VSS
+    readback abstract: no errors, no warnings, every object matched
+    readback dbb.v: 68943 instances, 58 ports
+    readback dbb_slow.spef: 0 unannotated drivers (0 without loads), 0 partially annotated
+    readback func: no errors, no warnings, every object matched
+    readback shift: no errors, no warnings, every object matched
 
 Own checks
 ----------

@@ -72,11 +72,11 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
    * - `05 <05_closure.rst>`_
      - 7769006 (build from empty), 720428c (sign-off)
      - whole flow from an empty build folder, ECO, views, whole sign-off
-     - RUN05_SETUP (extracted)
+     - +0.255 (extracted)
      - 0
-     - RUN05_HOLD (sign-off)
+     - +0.040 (sign-off)
      - 0
-     - RUN05_DRC
-     - RUN05_CELLS
+     - 0 router markers, 0 DRC markers (main rules)
+     - 68,936
      - 2,664,514
 
