@@ -126,7 +126,9 @@ unseen. The next run's ECO must check once more after its last round. The
 pin stands in ``signoff/pending``, and the whole run at commit e29a5aa, with
 ``--record``::
 
-    RUN3_LINES
+    OPEN  electrical   15 of 19 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF OPEN dbb (not signed off): 26 passed; open: mutants, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``signoff run signoff/dbb.toml --release`` on the same database at commit
 720428c, where the SRAM pin was not yet listed::
