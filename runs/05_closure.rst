@@ -3,9 +3,10 @@ Run 05: closure on the frozen RTL
 
 Built with ``make signoff`` from an empty build folder at commit 7769006, on 4
 threads for every stage and 8 for the router. The stage inputs did not change
-after that commit, so the sign-off and the own checks ran again at commit
-720428c on the same database, with the bench that checks every output in every
-cycle. The RTL is the frozen RTL of run 04.
+after that commit, so the sign-off and the own checks ran again on the same
+database at commit 720428c, with the bench that checks every output in every
+cycle, and the sign-off once more at commit e29a5aa with the final pending
+list. The RTL is the frozen RTL of run 04.
 
 .. image:: 05_closure.png
    :width: 100%
