@@ -701,7 +701,10 @@ core and a spine east and west along its middle. Leaves hold at most 8 sinks
 (the kit's fanout limit). The bank's clock gate sits at the root of its
 branch. The SRAM clock pins have their own short branches and are clocked 0.8
 to 1.2 ns at slow before the registers' mean, which gives the read path that
-time and covers most of the SRAM inputs' hold.
+time and covers most of the SRAM inputs' hold. The ``ring_clk`` tree is
+balanced by depth, because the tree builder puts a repeater on its longest
+branches: every group of branches with no register at the deepest level gets
+one buffer ahead of it.
 
 Scan
 ----
@@ -760,7 +763,8 @@ clock tree     0.3 ns  routing detours on long nets and repair at global route
 global route   0.5 ns  the global-route estimate, 0.21 ns pessimistic against
                        extraction on run 04, and 0.47 ns optimistic on run 03 with a
                        table fitted to all nets
-detail route   0.05 ns sign-off extracts the same wires with the same rules and corner
+detail route   0.5 ns  the ECO stage sizes the drivers of paths that the routed
+                       extraction finds short (0.46 ns of repair on run 05)
+ECO            0.05 ns sign-off extracts the same wires with the same rules and corner
                        factors
-ECO            0.05 ns as detail route
 ============== ======= ===============================================================

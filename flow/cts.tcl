@@ -211,6 +211,69 @@ foreach pin $sram_pins {
   }
   puts [format "SRAM %s: %.3f ns against %.3f ns" $name [get_property $pin arrival_max_rise] $target]
 }
+
+# The tree puts a repeater on a few of its longest ring_clk branches, and the
+# registers behind them sit one buffer deeper and arrive 0.2 ns later than the
+# rest (typical, extracted, run 05). The placement estimate reads those long
+# nets about 0.3 ns slower still, so the tree is balanced by depth and not by
+# estimated arrival: each group of branches with no register at the deepest
+# level gets a buffer ahead of it, at the highest level where that holds.
+proc deepest_below {iterm depth} {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return $depth
+  }
+  set deepest $depth
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set deepest [expr {max($deepest, [deepest_below $load [expr {$depth + 1}]])}]
+    }
+  }
+  return $deepest
+}
+
+proc delay_shallow_branches {net depth target round} {
+  set shallow {}
+  set location {0 0}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set location [$inst getLocation]
+    } elseif {[deepest_below $iterm $depth] < $target} {
+      lappend shallow [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      delay_shallow_branches [[$inst findITerm X] getNet] [expr {$depth + 1}] $target $round
+    }
+  }
+  if {![llength $shallow]} {
+    return
+  }
+  set name ring_clock_delay_${round}_$::ring_delays
+  insert_buffer -buffer_cell $::delay_cell -net [$net getName] -load_pins $shallow -buffer_name $name -net_name ${name}_net \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  incr ::ring_delays
+}
+
+set ring_net [$block findNet ring_clk]
+set ring_pins [all_registers -clock ring_clk -clock_pins]
+set ring_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set ring_depth 0
+  foreach iterm [$ring_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set ring_depth [expr {max($ring_depth, [deepest_below $iterm 0])}]
+    }
+  }
+  set ring_arrivals [arrivals $ring_pins]
+  puts [format "ring_clk round %d: %d buffer levels, registers %.3f to %.3f ns, %d delay buffers" $round $ring_depth \
+    [tcl::mathfunc::min {*}$ring_arrivals] [tcl::mathfunc::max {*}$ring_arrivals] $ring_delays]
+  set before $ring_delays
+  delay_shallow_branches $ring_net 0 $ring_depth $round
+  if {$ring_delays == $before} {
+    break
+  }
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # port budgets follow the tree
@@ -237,6 +300,8 @@ puts $stream "stage 5_2_cts"
 puts $stream [format "clk arrival at slow: registers %.3f ns mean (bank %.3f, others %.3f), SRAM clock pins %.3f to %.3f ns" \
   [mean_arrival $register_pins] [mean_arrival $bank_pins] [mean_arrival $free_pins] \
   [tcl::mathfunc::min {*}[arrivals $sram_pins]] [tcl::mathfunc::max {*}[arrivals $sram_pins]]]
+puts $stream [format "ring_clk arrival at slow: registers %.3f to %.3f ns, %d delay buffers ahead of early branches" \
+  [tcl::mathfunc::min {*}[arrivals $ring_pins]] [tcl::mathfunc::max {*}[arrivals $ring_pins]] $ring_delays]
 puts $stream "setup margin: 0.3 ns, from routing detours on long nets and repair at global route"
 close $stream
 

@@ -125,8 +125,10 @@ set inserted 0
 
 # Each round mends setup by sizing and pin swaps, slew and capacitance by one
 # drive strength up or a buffer at an SRAM pin, routes the changed nets again
-# and extracts anew, since a new route can move a pin just over its limit.
-for {set round 1} {$round <= 3} {incr round} {
+# and extracts anew. A new route can move a pin just over its limit, so the
+# checks run again after the last round as well.
+set last_round 5
+for {set round 1} {1} {incr round} {
   set slacks [worst_slacks]
   set setup_wns [tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]]
   set overloaded [overloaded_pins]
@@ -134,6 +136,10 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "eco round %d: setup WNS %.3f ns, hold WNS %.3f ns, %d pins over their limits, %d output ports without a buffer" \
     $round $setup_wns [tcl::mathfunc::min [lindex $slacks 1] [lindex $slacks 3]] [llength $overloaded] [llength $unbuffered]]
   if {$setup_wns >= 0 && ![llength $overloaded] && ![llength $unbuffered]} {
+    break
+  }
+  if {$round > $last_round} {
+    puts "eco: misses left after $last_round rounds: [join [lmap pin $overloaded {get_full_name $pin}] {, }]"
     break
   }
   remove_fillers
@@ -252,6 +258,8 @@ puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f n
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
 puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d buffers at SRAM pins and ports" \
   [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed $inserted]
+puts $stream [format "rounds %d, pins over their slew or capacitance limit left %d, output ports without a buffer left %d" \
+  [expr {$round - 1}] [llength $overloaded] [llength $unbuffered]]
 puts $stream "setup margin: 0.05 ns, from the sign-off extraction of the same wires with the same rules and corner factors"
 close $stream
 

@@ -24,8 +24,10 @@ report_worst_slack -min
 
 # With the fitted table the global-route estimate matches extraction on average,
 # but about a tenth of the long nets carry 40% more capacitance than it gives
-# them, so setup is repaired here to a margin of 0.15 ns, as well as slew.
-repair_design
+# them, so setup is repaired here to a margin of 0.15 ns, and slew and
+# capacitance with a fifth of each limit held back (in run 05, 13 pins that
+# passed here were over their limits once extracted, up to 15%).
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
