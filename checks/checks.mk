@@ -4,11 +4,13 @@ RCX_RULES ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/IHP_rcx_patt
 ROUTED_ODB ?= build/dbb/6_final.odb
 
 .PHONY: doc-tables checks test-checks check-scan-flush check-reset-known check-targets check-rc check-stage-margins rc-fit \
-	test-scan-flush test-reset-known test-targets test-rc test-stage-margins check-tech-setup test-tech-setup
+	test-scan-flush test-reset-known test-targets test-targets-annotation test-rc test-stage-margins check-tech-setup \
+	test-tech-setup
 
 checks: check-tech-setup check-scan-flush check-reset-known check-targets check-rc check-stage-margins
 
-test-checks: test-tech-setup test-scan-flush test-reset-known test-targets test-rc test-stage-margins
+test-checks: test-tech-setup test-scan-flush test-reset-known test-targets test-targets-annotation test-rc \
+	test-stage-margins
 
 # technology set-up only tightens or removes what the kit gives
 check-tech-setup: $(KIT)
@@ -66,6 +68,29 @@ test-targets:
 		echo "targets passed an SRAM clock 0.3 ns early"; exit 1; fi
 	@grep -q "surv0.u_macro clock at slow .* MISSED" $(CHECK_OUT)/test_targets.log
 	@echo "targets rejected $(CHECK_CASES)/targets_sram_late.txt as expected"
+
+# extraction guard, on a small routed case built at test time
+# The case misses the block's other targets, so only its extraction lines are judged.
+ROUTED_CASE := $(CHECK_OUT)/targets_routed
+
+test-targets-annotation: $(KIT)
+	@rm -rf $(ROUTED_CASE)
+	@mkdir -p $(ROUTED_CASE)
+	OUT=$(ROUTED_CASE) openroad -no_init -no_splash -exit $(CHECK_CASES)/targets_routed/make_case.tcl \
+		> $(ROUTED_CASE)/make_case.log 2>&1 || { tail -20 $(ROUTED_CASE)/make_case.log; exit 1; }
+	@python3 checks/targets.py --floorplan $(ROUTED_CASE)/dbb_small.odb --clock-odb $(ROUTED_CASE)/dbb_small.odb \
+		--work $(ROUTED_CASE)/good > $(ROUTED_CASE)/good.log 2>&1 || true
+	@grep -q "^targets: slow: parasitics extracted" $(ROUTED_CASE)/good.log && \
+		grep -q "^targets: typ: parasitics extracted" $(ROUTED_CASE)/good.log || \
+		{ echo "targets did not take the extraction of the routed case"; tail -20 $(ROUTED_CASE)/good.log; exit 1; }
+	@if python3 checks/targets.py --floorplan $(ROUTED_CASE)/dbb_small_wire_removed.odb \
+		--clock-odb $(ROUTED_CASE)/dbb_small_wire_removed.odb --work $(ROUTED_CASE)/wire_removed \
+		> $(ROUTED_CASE)/wire_removed.log 2>&1; then \
+		echo "targets passed a routed database with the wire of ring_next removed"; exit 1; fi
+	@grep -q "CHK-0013\] extracted parasitics not annotated at slow: Found 1 unannotated drivers" \
+		$(ROUTED_CASE)/wire_removed/clock_slow.log || \
+		{ echo "targets missed the unannotated driver of ring_next"; tail -5 $(ROUTED_CASE)/wire_removed.log; exit 1; }
+	@echo "targets rejected the routed case with the wire of ring_next removed as expected"
 
 # layer RC correlation
 $(CHECK_OUT)/rc_layers.tsv: $(ROUTED_ODB) checks/rc_layers.tcl
