@@ -202,7 +202,9 @@ The configuration register holds the reset values from the assertion of
 accepted ``ring_update``. The core holds the reset values from the assertion of
 ``rst_n``. It takes the configuration register at most 16 ``ring_clk`` cycles
 after an accepted ``ring_update`` or after its own release, whichever is later.
-A transfer that a ring reset cuts short may or may not reach the core.
+A core released while ``ring_rst_n`` is low takes it at most 16 ``ring_clk``
+cycles after the ring's release. A transfer that a ring reset cuts short may or
+may not reach the core.
 
 Status after a reset
 --------------------

@@ -2077,7 +2077,29 @@ module dbb_tb;
     if (agc_gain !== gain_now) begin
       fail($sformatf("agc_gain %0d after ring resets alone, expected %0d", agc_gain, gain_now));
     end
+    core_reset_in_ring_reset();
     stop_sender();
+  endtask
+
+  // core reset and release inside a ring reset
+  task automatic core_reset_in_ring_reset();
+    ring_align();
+    #(5.0 * UNIT) ring_rst_n = 1'b0;
+    repeat (4) @(negedge ring_clk);
+    core_reset_assert();
+    repeat (3) @(negedge clk);
+    core_reset_release();
+
+    // a buffer fill and more than a pass, long enough for a round if search_en were kept
+    repeat ((2048 + 400) * 8) @(negedge clk);
+    ring_align();
+    #(5.0 * UNIT) ring_rst_n = 1'b1;
+    wait_landed(CONFIG_RESET, "ring release after a core reset inside the ring reset");
+    if (status.round_count != 0 || status.pass_cycles != 0 || status.search_state != 0 || !top_cleared()) begin
+      fail($sformatf("core released in ring reset, %0d strobes later: round_count %0d pass_cycles %0d search_state %0d top0 %s",
+                     core_samples, status.round_count, status.pass_cycles, status.search_state,
+                     peak_text(status.top[0])));
+    end
   endtask
 
   // a run may chain tests, as in +test=offbin,threshold
