@@ -28,6 +28,28 @@ if {$view eq "abstract"} {
   if {[regexp -line {^.*(?:\msource\M|/opt/signoff|constraints/|at_mean_arrival).*$} $text line]} {
     utl::error FLW 20 "$sdc is not self-contained: $line"
   }
+
+  # write_sdc drops comments, so each exception's written reason goes ahead of
+  # the timer's commands, with the exception as the mode's constraints state it
+  set stream [open constraints/$view.sdc]
+  set reason {}
+  set notes {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*#(.*)$} $line -> comment]} {
+      lappend reason "#$comment"
+    } elseif {[regexp {^\s*(set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set_case_analysis|set_disable_timing)\M} $line]} {
+      lappend notes {*}$reason "#   $line"
+      set reason {}
+    } else {
+      set reason {}
+    }
+  }
+  close $stream
+  set stream [open $sdc w]
+  puts $stream "# timing exceptions of mode $view and their reasons, as the block's constraints give them"
+  puts $stream [join $notes \n]
+  puts -nonewline $stream $text
+  close $stream
   file delete $spef $spef.slow $spef.typ $spef.fast
 
 } else {
