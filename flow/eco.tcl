@@ -119,6 +119,16 @@ proc buffer_port {bterm name} {
   [$buffer findITerm X] connect $port_net
 }
 
+# a cell's master and the net on each of its pins
+proc pin_nets {inst} {
+  set nets [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
 set before [worst_slacks]
 set changed 0
 set inserted 0
@@ -128,6 +138,7 @@ set inserted 0
 # and extracts anew. A new route can move a pin just over its limit, so the
 # checks run again after the last round as well.
 set last_round 5
+set routed_rounds 0
 for {set round 1} {1} {incr round} {
   set slacks [worst_slacks]
   set setup_wns [tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]]
@@ -144,10 +155,10 @@ for {set round 1} {1} {incr round} {
   }
   remove_fillers
 
-  # only changed and new cells may move
+  # only changed and new cells may move, and a pin swap counts as a change
   set masters {}
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [pin_nets $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
@@ -157,6 +168,13 @@ for {set round 1} {1} {incr round} {
   global_route -start_incremental
   if {$setup_wns < 0} {
     repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  }
+
+  # A long wire that sizing cannot mend, such as the 600 um memory enable to
+  # cap_b1 in run 06, gets a buffer.
+  set slacks [worst_slacks]
+  if {[tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]] < 0} {
+    repair_timing -setup -setup_margin 0.02 -skip_gate_cloning -skip_buffer_removal
   }
   set index 0
   foreach pin $overloaded {
@@ -179,7 +197,7 @@ for {set round 1} {1} {incr round} {
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [pin_nets $inst]} {
       lappend moved $inst
       $inst setPlacementStatus PLACED
     }
@@ -192,6 +210,14 @@ for {set round 1} {1} {incr round} {
   }
   incr changed [llength $moved]
   global_route -end_incremental
+
+  # a round that changes nothing would only route the same nets again
+  if {![llength $moved]} {
+    puts "eco round $round: no repair found, so the routing is kept"
+    filler_placement $kit_fill_cells
+    global_connect
+    break
+  }
 
   # Only the nets on changed cells lose their wires and are routed again, with
   # every net on an SRAM pin or a port. The router reads its own off-grid pin
@@ -249,6 +275,7 @@ for {set round 1} {1} {incr round} {
   global_connect
   check_placement -verbose
   read_routed_parasitics build/dbb/logs/6_4_eco.round$round.spef
+  incr routed_rounds
 }
 
 set after [worst_slacks]
@@ -258,8 +285,8 @@ puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f n
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
 puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d buffers at SRAM pins and ports" \
   [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed $inserted]
-puts $stream [format "rounds %d, pins over their slew or capacitance limit left %d, output ports without a buffer left %d" \
-  [expr {$round - 1}] [llength $overloaded] [llength $unbuffered]]
+puts $stream [format "routed rounds %d, pins over their slew or capacitance limit left %d, output ports without a buffer left %d" \
+  $routed_rounds [llength $overloaded] [llength $unbuffered]]
 puts $stream "setup margin: 0.05 ns, from the sign-off extraction of the same wires with the same rules and corner factors"
 close $stream
 
