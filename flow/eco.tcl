@@ -166,15 +166,18 @@ for {set round 1} {1} {incr round} {
 
   # without an open global route, resizing crashes in the router's callback
   global_route -start_incremental
+  # Pins are not swapped here. A swap changes nets, which the timer then reads
+  # from the global-route estimate, and in run 06 a swap that read as a repair
+  # left the cap_b1 memory enable at -0.020 ns once extracted, round after round,
+  # while its buf_1 drivers of 120 to 170 fF were never sized.
   if {$setup_wns < 0} {
-    repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
 
-  # A long wire that sizing cannot mend, such as the 600 um memory enable to
-  # cap_b1 in run 06, gets a buffer.
+  # what sizing cannot mend gets buffers
   set slacks [worst_slacks]
   if {[tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]] < 0} {
-    repair_timing -setup -setup_margin 0.02 -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
   set index 0
   foreach pin $overloaded {
