@@ -365,7 +365,8 @@ def main():
 
     tree = scripts.get("cts.tcl", "")
     names = dict(re.findall(r"^\s*set\s+(\w+)\s+(sg13g2_\w+)\s*$", tree, re.M))
-    tree = re.sub(r"\$(\w+)", lambda found: names.get(found.group(1), found.group(0)), tree)
+    # cts.tcl runs at global level, so $::name inside a proc is the same variable
+    tree = re.sub(r"\$(?:::)?(\w+)", lambda found: names.get(found.group(1), found.group(0)), tree)
     tree_cells = set(re.findall(r"-root_buf\s+(\S+)", tree)) | set(re.findall(r"-buffer_cell\s+(\S+)", tree))
     for found in re.findall(r"-buf_list\s+\{([^}]*)\}", tree):
         tree_cells |= set(found.split())
