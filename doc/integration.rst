@@ -4,14 +4,14 @@ Tormentil-DBB integration notes
 Tormentil-DBB is delivered as one flat hard block, ``dbb``, for the chip's
 top level. It sits between the radio to the south and the MCU subsystem to the
 north, with its long axis east-west. It is built on IHP SG13G2 with seven SRAM
-macros and 68,936 placed cells (run 05). The function and the port
+macros and 68,961 placed cells (run 06). The function and the port
 behaviour are in the Tormentil-DBB specification and the Tormentil-DBB
 interface, and the kit set-up is in Technology set-up.
 
-Figures below come from run 05 (frozen RTL, built from an empty build folder
-at commit 7769006 and signed off at commit e29a5aa) unless another run is
-named. The runs are recorded in Runs and in Run 05: closure on the frozen
-RTL.
+Figures below come from run 06 (frozen RTL, built from an empty build folder
+with the flow of commit 412e34a, signed off at commit 364b916) unless another
+run is named. The runs are recorded in Runs and in Run 06: clock balance, ECO
+checks and margins.
 
 Outline
 -------
@@ -70,7 +70,7 @@ east  Metal3 20   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 west  none   0
 ===== ====== ==== ================================================================
 
-The positions in the run 05 layout (``6_final.def``) are these:
+The positions in the run 06 layout (``6_final.def``) are these:
 
 ============================================== ===== ============================================
 ports                                          edge  position along the edge (um)
@@ -113,7 +113,7 @@ check. The chip must place its TopMetal2 straps at these heights, or the feed
 points must be written again and the IR check rerun.
 
 ==== ========================== ===================
-rail chip strap heights, y (um) feed points, run 05
+rail chip strap heights, y (um) feed points, run 06
 ==== ========================== ===================
 VDD  70, 210, 350, 490, 630     241
 VSS  140, 280, 420, 560, 700    245
@@ -131,7 +131,7 @@ the feed points to the cells alone. The drop in the chip's grid between its
 pads and the feed points comes on top and must fit in what is left.
 
 ==== =========================== ====== =================
-rail block drop, run 05, typical budget left for the chip
+rail block drop, run 06, typical budget left for the chip
 ==== =========================== ====== =================
 VDD  1.50 mV (0.125%)            36 mV  34.5 mV
 VSS  1.13 mV (0.094%)            36 mV  34.9 mV
@@ -139,7 +139,7 @@ VSS  1.13 mV (0.094%)            36 mV  34.9 mV
 
 The worst VDD point is a filler at the west core edge near (12.0, 408.2) um
 and the worst VSS point a clock buffer near (3,179.8, 525.8) um. The drop is static
-and rests on the typical power of run 05 (68.8 mW, about 57 mA).
+and rests on the typical power of run 06 (68.8 mW, about 57 mA).
 
 Clocks
 ------
@@ -152,18 +152,18 @@ and is a four-phase handshake through two-stage synchronizers.
 ``clk`` enters at the south centre. A trunk runs north to the middle of the
 core and a spine east and west, with the bank's clock gate beside the spine
 buffer at the root of its branch. Leaves drive at most 8 sinks. ``ring_clk``
-enters at the north-east and has a tree of its own. Run 05 measured a ``clk``
-register skew of 112 ps at typical (plan 150 ps) and 161 ps at slow. The
-``ring_clk`` registers spread over 259 ps at typical, over the plan, because a
-branch of 85 of them arrives 0.2 ns after the rest. The ring's 50 ns period
-leaves its paths tens of ns of slack either way. The clock trees'
-insertion delays at each corner are given in the Liberty views.
+enters at the north-east and has a tree of its own, balanced by buffer depth
+because the tree builder puts a repeater on its longest branches. Run 06
+measured a ``clk`` register skew of 107 ps at typical (plan 150 ps) and 170 ps
+at slow, and a ``ring_clk`` skew of 144 ps at typical and 238 ps at slow. The
+ring's 50 ns period leaves its paths tens of ns of slack either way. The clock
+trees' insertion delays at each corner are given in the Liberty views.
 
 The SRAM clock pins have their own branch from a buffer at the ``clk`` pin,
 with a buffer beside each macro's clock pin. They are planned to lead the mean
 register clock by 0.8 to 1.2 ns at slow, which gives the SRAM read path the
-time that its 5.3 ns access leaves short. In run 05 the seven SRAM clocks led
-by 0.965 to 1.119 ns at slow, and by 0.599 to 0.715 ns at typical.
+time that its 5.3 ns access leaves short. In run 06 the seven SRAM clocks led
+by 0.977 to 1.128 ns at slow, and by 0.608 to 0.722 ns at typical.
 
 Port budgets
 ------------
@@ -219,7 +219,9 @@ view                                                   contents
 ``dbb_slow.spef``, ``dbb_typ.spef``, ``dbb_fast.spef`` parasitics at each corner
 ``dbb_func.sdc``, ``dbb_shift.sdc``                    the constraints of each mode, with the budgets resolved to
                                                        plain input and output delays, so that neither file reads
-                                                       anything of the project or of sign-off
+                                                       anything of the project or of sign-off.
+                                                       Each timing exception's written reason
+                                                       leads the file as comments
 ====================================================== ============================================================
 
 The Liberty arcs are the block's timing at its ports: setup and hold at each
@@ -250,7 +252,7 @@ ninth chain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain
 mixes clocks, and no chain begins or ends on a synchronizer's first stage.
 
 ======= ========= ==============
-chain   clock     flops, run 05
+chain   clock     flops, run 06
 ======= ========= ==============
 0       clk       876
 1, 2, 3 clk       877 each
@@ -259,7 +261,7 @@ chain   clock     flops, run 05
 8       ring_clk  811
 ======= ========= ==============
 
-Run 05 has 7,825 scan flops, so a full load takes 877 shift cycles. Each
+Run 06 has 7,825 scan flops, so a full load takes 877 shift cycles. Each
 ``scan_in`` pin drives its chain through a buffer. Each ``scan_out`` pin is
 driven through a buffer by an AND of the last flop and ``scan_en``, so it
 reads 0 in ``func``.
@@ -269,7 +271,7 @@ clocks at 50 ns, and holds both resets released. ``scan_en`` opens the clock
 gates through their test enable. ``test_mode`` bypasses both reset
 synchronizers and holds every SRAM's memory enable low. The SRAMs' BIST ports
 are tied off and ``A_DLY`` is tied to 1. The own scan flush check shifted all
-nine chains of the run 05 netlist with 0 failures.
+nine chains of the run 06 netlist with 0 failures.
 
 Resets
 ------
@@ -313,13 +315,13 @@ Not checked
 - The kit's extra DRC rules were not run (``extra_rules = false`` in the
   sign-off configuration). Their last part had not finished after 110 minutes
   on this die, and a release of over 10,000 cells leaves them out too. The
-  main rules passed with 0 markers in run 05.
+  main rules passed with 0 markers in run 06.
 - The density rules were not checked. The tech LEF asks for 35% to 60% metal
   density on Metal1 to Metal5 and 25% to 70% on TopMetal1 and TopMetal2. The
   flow places no metal fill, so the chip's fill step must cover the block.
 - The inside of the SRAM macros is a black box to DRC and LVS.
 - Power and IR drop rest on the typical corner alone and are estimates. The
-  68.8 mW of run 05 comes from a zero-delay workload run, which leaves out
+  68.8 mW of run 06 comes from a zero-delay workload run, which leaves out
   glitch power.
 - The slow and fast parasitics are the nominal extraction scaled by 12%,
   because the kit's extraction rules have a nominal corner only.
@@ -330,9 +332,9 @@ Not checked
 Known weaknesses
 ----------------
 
-- Power at typical is 68.8 mW in run 05 (68.9 mW in run 04) against 51.6 mW
-  in run 03. The frame synchronizer's 256-value history and its unit ring turn
-  in every cycle, even while the tracker is idle. The RTL is frozen and this is
+- Power at typical is 68.8 mW in runs 05 and 06 (68.9 mW in run 04) against
+  51.6 mW in run 03. The frame synchronizer's 256-value history and its unit
+  ring turn in every cycle, even while the tracker is idle. The RTL is frozen and this is
   not changed.
 - The lanes are not in index order. The placer puts them in three groups by
   broadcast register in the west half, and ``ring_station`` sits east of the
@@ -340,13 +342,15 @@ Known weaknesses
   placement, so the specification, Floorplan, now describes the placer's
   arrangement.
 - The global-route estimate reads nets under 25 um 22 to 70% high and read the
-  ``cap_b1`` memory enable path at least 0.36 ns optimistic in run 05. Its
-  worst path was within 0.26 ns of the sign-off figure.
+  ``cap_b1`` memory enable path at least 0.36 ns optimistic in run 05. In run
+  06 its worst path was within 0.16 ns of the sign-off figure, and the same
+  memory enable path read -0.017 ns at detail route until the ECO stage sized
+  one of its drivers.
+- The ECO stage routes every net on an SRAM pin or a port again in each round,
+  about 19 minutes a round, because the router stops on its own off-grid pin
+  access to the SRAMs when those wires are kept.
 - The bench runs take 45 s against the 40 s above which sign-off warns that
   gate-level simulation and mutation testing become slow. ``sf8192`` alone
   takes 18 s, because its sync word is 655,000 samples.
-- One SRAM output, ``cap_a0`` A_DOUT[42], drives 73.84 fF at slow against its
-  64 fF limit in run 05. Its read register stands east of the macro at the end
-  of a long wire.
 - The mutant bar is missed (25 of 30 against 26). The five survivors change no
   port within a short run, and their reasons are on the sign-off pending list.
