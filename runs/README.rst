@@ -80,3 +80,13 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - 68,936
      - 2,664,514
 
+   * - `06 <06_closure.rst>`_
+     - e65b0c9 (build from empty), 412e34a (ECO), 364b916 (sign-off)
+     - whole flow from an empty build folder, ECO, views, whole sign-off, release run
+     - +0.151 (extracted)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers (main rules)
+     - 68,961
+     - 2,664,514
