@@ -34,7 +34,7 @@ regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 set stream [open build/dbb/reports/6_2_drt.notes.txt w]
 puts $stream "stage 6_2_drt"
 puts $stream "router markers $markers, antenna violations on $antenna_nets nets"
-puts $stream "setup margin: 0.5 ns, from the ECO stage, which sizes the drivers of paths that the routed extraction finds short (0.46 ns of repair on run 05)"
+puts $stream "setup margin: 0.5 ns, from the ECO stage's setup repair on the same extraction as sign-off (0.49 ns on run 03, 0.46 ns on run 05, 0.006 ns on run 07)"
 close $stream
 
 write_db build/dbb/6_2_drt.odb
