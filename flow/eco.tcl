@@ -32,22 +32,41 @@ proc worst_slacks {} {
   return $slacks
 }
 
-# pins over their slew or capacitance limit
+# Pins over their slew limit, and pins within a share of their capacitance limit
+# at any corner. Every round routes all nets on SRAM pins again, and on run 07
+# their loads moved by up to 2.7% of the 64 fF limit from one round to the next,
+# so 3% of each capacitance limit is held back.
+set cap_held_back 0.03
 proc overloaded_pins {} {
   utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
-  set pins {}
+  set names {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength $pin]} {
-      dict set pins [get_full_name $pin] $pin
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      dict set names $name 1
     }
   }
-  return [dict values $pins]
+  foreach scene $::corners {
+    foreach check [limit_checks max_capacitance $scene] {
+      lassign $check name value limit
+      if {$value > $limit * (1 - $::cap_held_back)} {
+        dict set names $name 1
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      lappend pins $pin
+    } elseif {[llength [get_ports -quiet $name]]} {
+      puts "eco: port $name is over its limit, which no repair here mends"
+    } else {
+      utl::error FLW 53 "$name is over its limit but is neither a pin nor a port"
+    }
+  }
+  return $pins
 }
 
 proc upsize {cell} {
@@ -180,8 +199,8 @@ for {set round 1} {1} {incr round} {
   if {[tcl::mathfunc::min [lindex $slacks 0] [lindex $slacks 2]] < 0} {
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
-  # The gated trees leave more skew than the free one, and run 07 came out of
-  # detail route with hold at -0.082 ns at fast, so hold gets buffers here too.
+
+  # hold misses left by routing (-0.019 ns at fast on run 07)
   set slacks [worst_slacks]
   if {[tcl::mathfunc::min [lindex $slacks 1] [lindex $slacks 3]] < 0} {
     repair_timing -hold -hold_margin 0.02
@@ -296,8 +315,13 @@ puts $stream [format "extracted before: setup %.3f / %.3f ns, hold %.3f / %.3f n
   [lindex $before 0] [lindex $before 2] [lindex $before 1] [lindex $before 3]]
 puts $stream [format "extracted after: setup %.3f / %.3f ns, hold %.3f / %.3f ns, %d cells changed, %d buffers at SRAM pins and ports" \
   [lindex $after 0] [lindex $after 2] [lindex $after 1] [lindex $after 3] $changed $inserted]
-puts $stream [format "routed rounds %d, pins over their slew or capacitance limit left %d, output ports without a buffer left %d" \
-  $routed_rounds [llength $overloaded] [llength $unbuffered]]
+puts $stream [format "routed rounds %d, pins over their slew limit or their capacitance limit less %.0f%% left %d, output ports without a buffer left %d" \
+  $routed_rounds [expr {$cap_held_back * 100}] [llength $overloaded] [llength $unbuffered]]
+foreach load [macro_output_loads] {
+  lassign $load inst_name share master pin value limit scene
+  puts $stream [format "SRAM output load %s (%s): %s %.2f fF of %.2f fF at %s, %.1f%%" \
+    $inst_name $master $pin [expr {$value * 1e3}] [expr {$limit * 1e3}] $scene [expr {$share * 100}]]
+}
 puts $stream "setup margin: 0.05 ns, from the sign-off extraction of the same wires with the same rules and corner factors"
 close $stream
 

@@ -14,6 +14,41 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$kit_max_routing_layer 0.15
 
+# SRAM outputs near their limit
+# An SRAM output whose placement estimate is over half its capacitance limit gets
+# a buffer beside the pin, since the macro cannot be resized and repair after
+# routing costs a routed round. On run 07 extraction read these nets at up to
+# 1.55 times the placement estimate, which puts half the limit at 78% of it.
+estimate_parasitics -placement
+set sram_buffers 0
+foreach check [limit_checks max_capacitance slow] {
+  lassign $check name value limit
+  if {$value <= 0.5 * $limit} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin] || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [[$iterm getInst] getBBox]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set offset [expr {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax] ? -6.0 : 6.0}]
+  set net [get_nets -of_objects $pin]
+  set buffer sram_buffer_$sram_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] \
+    -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+    -buffer_name $buffer -net_name ${buffer}_net -location [list $x [expr {$y + $offset}]]
+  incr sram_buffers
+}
+puts "global route: $sram_buffers SRAM outputs buffered beside the pin"
+detailed_placement
+
 utl::redirectStringBegin
 global_route -congestion_report_file build/dbb/reports/6_1_grt.congestion.rpt -verbose
 set route_log [utl::redirectStringEnd]
@@ -58,6 +93,12 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d
 set stream [open build/dbb/reports/6_1_grt.notes.txt w]
 puts $stream "stage 6_1_grt"
 puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
+puts $stream "SRAM outputs buffered beside the pin before routing $sram_buffers"
+foreach load [macro_output_loads] {
+  lassign $load inst_name share master pin value limit scene
+  puts $stream [format "SRAM output load %s (%s): %s %.2f fF of %.2f fF at %s, %.1f%%" \
+    $inst_name $master $pin [expr {$value * 1e3}] [expr {$limit * 1e3}] $scene [expr {$share * 100}]]
+}
 puts $stream "setup margin: 0.5 ns, from the global-route estimate, 0.21 ns pessimistic against extraction on run 04 and 0.47 ns optimistic on run 03 with a table fitted to all nets"
 close $stream
 

@@ -81,3 +81,61 @@ proc remove_rebuffer_chains {} {
   }
   return [llength $names]
 }
+
+# Each pin's value and limit for one check at one corner, read from the full
+# report of the check. The report's -violators list leaves out SRAM outputs
+# over the max_capacitance that the Liberty gives the A_DOUT bus, so it is not used.
+proc limit_checks {check scene} {
+  utl::redirectStringBegin
+  report_check_types -$check -scenes $scene -max_count 10000000 -digits 6 -no_line_splits
+  set text [utl::redirectStringEnd]
+  set checks {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+\S+\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)$} $line -> name limit value]} {
+      utl::error FLW 50 "unread line in the $check report at $scene: $line"
+    }
+    lappend checks [list $name $value $limit]
+  }
+  if {![llength $checks]} {
+    utl::error FLW 51 "no pin in the $check report at $scene"
+  }
+  return $checks
+}
+
+# the worst output of each SRAM against its capacitance limit, over the loaded corners
+proc macro_output_loads {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set macros [$inst getName] $inst
+    }
+  }
+  set worst {}
+  foreach scene $::corners {
+    foreach check [limit_checks max_capacitance $scene] {
+      lassign $check name value limit
+      set slash [string last / $name]
+      set inst_name [string range $name 0 [expr {$slash - 1}]]
+      if {$slash < 0 || ![dict exists $macros $inst_name]} {
+        continue
+      }
+      set inst [dict get $macros $inst_name]
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      set share [expr {$value / $limit}]
+      if {![dict exists $worst $inst_name] || $share > [lindex [dict get $worst $inst_name] 0]} {
+        dict set worst $inst_name [list $share [[$inst getMaster] getName] $name $value $limit $scene]
+      }
+    }
+  }
+  if {[dict size $worst] != [dict size $macros]} {
+    utl::error FLW 52 "[dict size $worst] of [dict size $macros] SRAMs have an output in the capacitance report"
+  }
+  return [lmap inst_name [lsort [dict keys $worst]] {list $inst_name {*}[dict get $worst $inst_name]}]
+}
