@@ -82,6 +82,37 @@ proc order_by_location {insts start} {
   return $order
 }
 
+# A chain takes one clock group at a time, so that it crosses between gated
+# groups, whose arrivals differ, only once for each group in its strip. The next
+# group is the one with the flop nearest to the chain's end.
+proc order_by_group {insts start} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set order {}
+  set position $start
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance Inf
+    dict for {net members} $groups {
+      foreach inst $members {
+        lassign $::centre($inst) x y
+        set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    set part [order_by_location [dict get $groups $best] $position]
+    dict unset groups $best
+    lappend order {*}$part
+    set position $::centre([lindex $part end])
+  }
+  return $order
+}
+
 proc is_first_stage {inst} {
   return [string match *sync.stage1* [$inst getName]]
 }
@@ -106,9 +137,9 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * [llength $clk_flops] / $clk_chains}]
   set next [expr {($chain + 1) * [llength $clk_flops] / $clk_chains}]
   set strip [lrange $clk_flops $first [expr {$next - 1}]]
-  lappend chains [list clk [order_by_location $strip [port_location "scan_in\[$chain\]"]]]
+  lappend chains [list clk [order_by_group $strip [port_location "scan_in\[$chain\]"]]]
 }
-lappend chains [list ring_clk [order_by_location $flops(ring_clk) [port_location "scan_in\[8\]"]]]
+lappend chains [list ring_clk [order_by_group $flops(ring_clk) [port_location "scan_in\[8\]"]]]
 
 set buffer_master [[ord::get_db] findMaster $kit_buffer_cell]
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
@@ -127,6 +158,7 @@ proc place_near_port {inst port} {
 set old_nets {}
 set stream [open build/dbb/reports/scan_chains.txt w]
 set chain 0
+set group_changes 0
 foreach entry $chains {
   lassign $entry clock order
   set order [keep_first_stages_inside $order]
@@ -138,7 +170,13 @@ foreach entry $chains {
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm X] connect $previous
 
+  set previous_clock ""
   foreach inst $order {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+      incr group_changes
+    }
+    set previous_clock $clock_net
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} {
       lappend old_nets [$scan_data getNet]
@@ -222,6 +260,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set stream [open build/dbb/reports/5_1_scan.notes.txt w]
 puts $stream "stage 5_1_scan"
 puts $stream [format "chains: %s" [join [lmap entry $chains {format "%s %d" [lindex $entry 0] [llength [lindex $entry 1]]}] ", "]]
+puts $stream "links between clock groups: $group_changes"
 puts $stream "setup margin: 0.3 ns, from clock skew, hold buffers and routing detours on long nets, the scan muxes already timed"
 close $stream
 
