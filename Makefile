@@ -23,19 +23,19 @@ STAMPS := $(B)/stamps
 SOURCES_kit := flow/tech_setup.py $(wildcard rtl/sram_*.sv)
 SOURCES_synth := flow/synth.tcl flow/abc.script flow/rtl_files.py $(RTL_FILES)
 SOURCES_synth_odb := flow/synth_odb.tcl flow/load.tcl
-SOURCES_floorplan := flow/floorplan.tcl $(SDC)
-SOURCES_pdn := flow/pdn.tcl
-SOURCES_global_place := flow/rc_table.tcl flow/global_place.tcl $(SDC)
-SOURCES_place := flow/rc_table.tcl flow/place.tcl $(SDC)
-SOURCES_scan := flow/rc_table.tcl flow/scan.tcl $(SDC)
-SOURCES_cts := flow/rc_table.tcl flow/cts.tcl $(SDC)
-SOURCES_global_route := flow/rc_table.tcl flow/global_route.tcl $(SDC)
-SOURCES_route := flow/detail_route.tcl
-SOURCES_eco := flow/rc_table.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl $(SDC)
+SOURCES_floorplan := flow/load.tcl flow/floorplan.tcl $(SDC)
+SOURCES_pdn := flow/load.tcl flow/pdn.tcl
+SOURCES_global_place := flow/load.tcl flow/rc_table.tcl flow/global_place.tcl $(SDC)
+SOURCES_place := flow/load.tcl flow/rc_table.tcl flow/place.tcl $(SDC)
+SOURCES_scan := flow/load.tcl flow/rc_table.tcl flow/scan.tcl $(SDC)
+SOURCES_cts := flow/load.tcl flow/rc_table.tcl flow/cts.tcl $(SDC)
+SOURCES_global_route := flow/load.tcl flow/rc_table.tcl flow/global_route.tcl $(SDC)
+SOURCES_route := flow/load.tcl flow/detail_route.tcl
+SOURCES_eco := flow/load.tcl flow/rc_table.tcl flow/eco.tcl flow/parasitics.tcl flow/extract.tcl $(SDC)
 SOURCES_gds := flow/stream_gds.py
-SOURCES_views := flow/views.tcl $(SDC)
-SOURCES_report := flow/rc_table.tcl flow/report.tcl $(SDC)
-SOURCES_clock_report := flow/rc_table.tcl flow/clock_report.tcl $(SDC)
+SOURCES_views := flow/load.tcl flow/views.tcl $(SDC) flow/parasitics.tcl
+SOURCES_report := flow/load.tcl flow/rc_table.tcl flow/report.tcl $(SDC) flow/parasitics.tcl
+SOURCES_clock_report := flow/load.tcl flow/rc_table.tcl flow/clock_report.tcl $(SDC) flow/parasitics.tcl
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)
@@ -75,7 +75,7 @@ global_place: $(B)/reports/4_1_place_gp.txt
 place: $(B)/reports/4_place.txt
 scan: $(B)/reports/5_1_scan.txt check-scan
 cts: $(B)/reports/5_2_cts.txt $(B)/reports/5_2_cts.clock.txt
-global_route: $(B)/reports/6_1_grt.txt
+global_route: $(B)/reports/6_1_grt.txt $(B)/reports/6_1_grt.clock.txt
 route: $(B)/reports/6_2_drt.txt
 eco: $(B)/reports/6_4_eco.txt $(B)/reports/6_final.clock.txt
 gds: $(B)/6_final.gds

@@ -7,13 +7,21 @@ set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 set routed 0
+set guided 0
 foreach net [lrange [$block getNets] 0 999] {
   set routed [expr {$routed || [$net getWire] ne "NULL"}]
+  set guided [expr {$guided || [llength [$net getGuides]] > 0}]
 }
 if {$routed} {
   source flow/parasitics.tcl
   read_routed_parasitics build/dbb/logs/$stage.clock.spef
+  set parasitics extracted
+} elseif {$guided} {
+  source flow/rc_table.tcl
+  estimate_parasitics -global_routing
+  set parasitics global-route
 } else {
+  set parasitics placement
   source flow/rc_table.tcl
   estimate_parasitics -placement
 }
@@ -52,18 +60,19 @@ proc summary {values} {
 
 # registers by gate, each gate named without its cell
 set gates {}
+set gate_cells {}
 set group_of {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set gate [regsub {\.u_cell$} [$inst getName] {}]
+    set gate [regsub {\.u_cell(_\d+)?$} [$inst getName] {}]
     lappend gates $gate
-    dict set cell_of $gate [$inst getName]
+    lappend gate_cells [$inst getName]
     foreach name [sinks_below [[$inst findITerm GCLK] getNet]] {
       dict set group_of $name $gate
     }
   }
 }
-set gates [lsort $gates]
+set gates [lsort -unique $gates]
 set arrivals {}
 foreach clock {clk ring_clk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -78,7 +87,7 @@ foreach clock {clk ring_clk} {
 }
 
 set stream [open build/dbb/reports/$stage.clock.$corner.txt w]
-puts $stream "clock arrival at $corner, [expr {$routed ? {extracted} : {placement}}] parasitics (ns)"
+puts $stream "clock arrival at $corner, $parasitics parasitics (ns)"
 puts $stream [format "%-46s %6s %8s %8s %8s %8s" group sinks min mean max skew]
 foreach clock {clk ring_clk} {
   puts $stream [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f" "$clock registers" {*}[summary [dict get $arrivals $clock]]]
@@ -97,8 +106,7 @@ foreach pin [get_pins */A_CLK] {
 
 # gate clock arrival, and the clock gating checks on the enable
 puts $stream [format "%-46s %8s %8s %8s" "clock gate" CLK setup hold]
-foreach gate $gates {
-  set cell [dict get $cell_of $gate]
+foreach cell [lsort $gate_cells] {
   set slacks {}
   foreach delay {max min} {
     set path [lindex [find_timing_paths -to [get_pins $cell/GATE] -path_delay $delay] 0]

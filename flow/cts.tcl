@@ -13,6 +13,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# a net named like an instance loses its parasitics when read back from SPEF
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -25,6 +26,63 @@ set middle_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set core_y0 [ord::dbu_to_microns [$core yMin]]
 set clk [$block findNet clk]
 set ring_net [$block findNet ring_clk]
+
+# A gate whose registers stretch along the core gets copies, one for each 600 um
+# of stretch, each at the middle of its own registers with the same enables. One
+# tree across the core spread its registers over 0.35 ns at slow (run 07), and the
+# copies' trees stay compact.
+set clone_span 700.0
+set clone_stretch 600.0
+set clones 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+  }
+  set loads [lsort -real -index 0 $loads]
+  set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
+  if {$span <= $clone_span} {
+    continue
+  }
+  set parts [expr {int(ceil($span / $clone_stretch))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $loads] / $parts}]
+    set next [expr {($part + 1) * [llength $loads] / $parts}]
+    set chunk [lrange $loads $first [expr {$next - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
+    if {$part == 0} {
+      place_at $inst $x $y
+      continue
+    }
+    set clone [odb::dbInst_create $block $master [$inst getName]_$part]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+    }
+    set clone_net [clock_net [$gated_net getName]_$part]
+    [$clone findITerm GCLK] connect $clone_net
+    foreach load $chunk {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at $clone $x $y
+    incr clones
+  }
+  puts [format "clock gate %s: %d registers over %.0f um, %d copies" [$inst getName] [llength $loads] $span [expr {$parts - 1}]]
+}
+puts "clock gate copies: $clones"
 
 # clock gates, by the clock at their input
 set clk_gates {}
@@ -60,7 +118,7 @@ place_at $root $middle_x [expr {$core_y0 + 15.0}]
 set trunk [clock_net clock_trunk]
 set spine [odb::dbInst_create $block $root_master clock_spine]
 place_at $spine $middle_x $middle_y
-set spine_net [clock_net clock_spine]
+set spine_net [clock_net clock_spine_net]
 foreach iterm [$clk getITerms] {
   $iterm disconnect
   if {[$iterm getInst] ni $clk_gates} {
@@ -84,14 +142,14 @@ foreach gate $clk_gates {
   if {$index % 7 == 0} {
     set feed [odb::dbInst_create $block $root_master clock_gate_trunk_[expr {$index / 7}]]
     place_at $feed [expr {$middle_x + 6.0}] [expr {$middle_y - 7.56 * ($index / 7 + 1)}]
-    set feed_net [clock_net clock_gate_trunk_[expr {$index / 7}]]
+    set feed_net [clock_net clock_gate_trunk_[expr {$index / 7}]_net]
     [$feed findITerm A] connect $trunk
     [$feed findITerm X] connect $feed_net
   }
   set x [expr {$middle_x + ($index % 2 ? -1 : 1) * (12.0 + 12.0 * ($index / 2))}]
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] clock_branch_$index]
   place_at $driver $x [expr {$middle_y + 3.78}]
-  set branch [clock_net clock_branch_$index]
+  set branch [clock_net clock_branch_${index}_net]
   [$driver findITerm A] connect $feed_net
   [$driver findITerm X] connect $branch
   [$gate findITerm CLK] connect $branch
@@ -136,7 +194,7 @@ foreach iterm $sram_clock_pins {
 
 # leaves of at most 8 sinks, the kit's fanout limit
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat clock_spine clock_sram ring_clock_tree $gated_nets] \
+clock_tree_synthesis -clk_nets [concat clock_spine_net clock_sram ring_clock_tree $gated_nets] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -distance_between_buffers 200 \
@@ -174,6 +232,63 @@ foreach net [$block getNets] {
   }
 }
 puts "clock fanout splits: $splits"
+
+# The wires from the spine and from the ring_clk pin out to the gates' trees are
+# left unbuffered by the tree builder, up to 2 mm long. The placement estimate
+# read their delays up to 0.3 ns off extraction (run 07), which undid the balance
+# of the groups, so each such wire gets a repeater every 250 um and its delay
+# rests on cells.
+set repeater_step 250.0
+set repeaters 0
+proc repeat_wire {load_iterm x0 y0} {
+  lassign [[$load_iterm getInst] getLocation] x1 y1
+  set x1 [ord::dbu_to_microns $x1]
+  set y1 [ord::dbu_to_microns $y1]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / $::repeater_step)}]
+  set iterm $load_iterm
+  set x_leg [expr {abs($x1 - $x0)}]
+
+  # from the load back to the driver, along the x leg first and then the y leg
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set from_driver [expr {$length * double($step) / ($count + 1)}]
+    if {$from_driver <= $x_leg} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $from_driver}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($from_driver - $x_leg)}]
+    }
+    # insert_buffer appends a number to the names, so the new buffer is found
+    # as the driver of the load's net
+    set name clock_repeater_$::repeaters
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -buffer_name $name -net_name ${name}_net -location [list $x $y]
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+    incr ::repeaters
+  }
+}
+
+foreach gate [concat $clk_gates $ring_gates] {
+  set input [[$gate findITerm CLK] getNet]
+  set driver_x ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    set box [[lindex [$input getBTerms] 0] getBBox]
+    set driver_x [$box xMin]
+    set driver_y [$box yMin]
+  }
+  repeat_wire [$gate findITerm CLK] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]
+}
+puts "clock repeaters: $repeaters"
 
 # each SRAM clock pin gets a buffer of its own beside it, since the tree drives the
 # macros over long wires and their 0.38 ns slew limit
@@ -416,7 +531,7 @@ proc balance_depth {clock trees pins} {
 
 # clk trees by depth, then the groups, each delayed ahead of its own trunk buffer
 set depth_delays 0
-balance_depth clk [concat [$block findNet clock_spine] [lmap gate $clk_gates {[$gate findITerm GCLK] getNet}]] \
+balance_depth clk [concat [$block findNet clock_spine_net] [lmap gate $clk_gates {[$gate findITerm GCLK] getNet}]] \
   [all_registers -clock clk -clock_pins]
 
 foreach gate $clk_gates {
@@ -505,6 +620,8 @@ puts $stream [format "clk arrival at slow: registers %.3f ns mean (free %.3f, %d
   [tcl::mathfunc::min {*}[arrivals $sram_pins]] [tcl::mathfunc::max {*}[arrivals $sram_pins]]]
 puts $stream [format "ring_clk arrival at slow: registers %.3f to %.3f ns, %d delay buffers ahead of early branches" \
   [tcl::mathfunc::min {*}[arrivals $ring_pins]] [tcl::mathfunc::max {*}[arrivals $ring_pins]] $ring_delays]
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+puts $stream "clock gate copies $clones, clock repeaters $repeaters, hold buffers $hold_buffers"
 puts $stream "setup margin: 0.3 ns, from routing detours on long nets and repair at global route"
 close $stream
 
