@@ -700,7 +700,11 @@ The clock enters at the south centre. A trunk runs north to the middle of the
 core and a spine east and west along its middle. Leaves hold at most 8 sinks
 (the kit's fanout limit). Every ``clk`` clock gate is fed by a buffer of its
 own beside the spine buffer, and the tree builder moves the gate to the root of
-its branch, at the middle of its registers. The SRAM clock pins have their own short branches and are clocked 0.8
+its branch, at the middle of its registers. A gate whose registers stretch over
+more than 700 um of the core is copied, one copy for each 600 um, and each copy
+drives the registers of its own stretch from their middle, with the gate's
+enables. The wires from the spine buffers and from the ``ring_clk`` pin out to
+the gates get a repeater every 250 um. The SRAM clock pins have their own short branches and are clocked 0.8
 to 1.2 ns at slow before the registers' mean, which gives the read path that
 time and covers most of the SRAM inputs' hold. The ``ring_clk`` pin feeds a
 root buffer for the free ring registers and the four ``ring_clk`` gates.
@@ -885,15 +889,18 @@ Hazards of gating
   coarsely. Each gated branch starts at the trunk and gets buffers ahead of
   its own branch buffer until its registers' mean arrival meets the free
   registers' mean, so that the SRAM clock lead stays at 0.8 to 1.2 ns at slow.
-  The spread inside a group follows the extent of its registers, which the
-  placer sets, so the register skew of 150 ps at typical is judged on the
-  extracted tree.
+  The balance is made on the placement estimate, which reads long unbuffered
+  clock wires up to 0.3 ns off extraction, hence the repeaters on the wires
+  out to the gates. The spread inside a group follows the extent of its
+  registers, hence the copies of wide gates. The register skew of 150 ps at
+  typical is judged on the extracted tree.
 
 Scan
 ----
 
 Full scan with eight chains in the ``clk`` domain and one in the ``ring_clk``
-domain, stitched by location. No chain mixes clocks and no chain ends on a
+domain, stitched by location and one clock group at a time, so that a chain
+links two gated groups only where it passes from one to the next. No chain mixes clocks and no chain ends on a
 synchronizer's first stage. In ``shift`` the clock gates are open and the
 reset synchronizers are bypassed. ``scan_out`` is driven low until scan
 insertion.
@@ -946,8 +953,8 @@ clock tree     0.3 ns  routing detours on long nets and repair at global route
 global route   0.5 ns  the global-route estimate, 0.21 ns pessimistic against
                        extraction on run 04, and 0.47 ns optimistic on run 03 with a
                        table fitted to all nets
-detail route   0.5 ns  the ECO stage sizes the drivers of paths that the routed
-                       extraction finds short (0.46 ns of repair on run 05)
+detail route   0.5 ns  the ECO stage's setup repair on the same extraction as
+                       sign-off (0.49 ns on run 03, 0.46 ns on run 05)
 ECO            0.05 ns sign-off extracts the same wires with the same rules and corner
                        factors
 ============== ======= ===============================================================
