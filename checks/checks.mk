@@ -94,7 +94,7 @@ test-targets-annotation: $(KIT)
 		--clock-odb $(ROUTED_CASE)/dbb_small_wire_removed.odb --work $(ROUTED_CASE)/wire_removed \
 		> $(ROUTED_CASE)/wire_removed.log 2>&1; then \
 		echo "targets passed a routed database with the wire of ring_next removed"; exit 1; fi
-	@grep -q "CHK-0013\] extracted parasitics not annotated at slow: Found 1 unannotated drivers" \
+	@grep -q "FLW-0061\] .*clock_slow.spef: 1 loaded drivers unannotated and 0 partially annotated: ring_gate/X" \
 		$(ROUTED_CASE)/wire_removed/clock_slow.log || \
 		{ echo "targets missed the unannotated driver of ring_next"; tail -5 $(ROUTED_CASE)/wire_removed.log; exit 1; }
 	@echo "targets rejected the routed case with the wire of ring_next removed as expected"
