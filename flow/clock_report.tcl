@@ -62,6 +62,7 @@ proc summary {values} {
 set gates {}
 set gate_cells {}
 set group_of {}
+set stretch_of {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
     set gate [regsub {\.u_cell(_\d+)?$} [$inst getName] {}]
@@ -73,6 +74,18 @@ foreach inst [$block getInsts] {
   }
 }
 set gates [lsort -unique $gates]
+
+# the free clk registers by stretch, each below a root buffer of its own
+set stretches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_free_(\d+)$} [$inst getName] -> part]} {
+    lappend stretches "free stretch $part"
+    foreach name [sinks_below [[$inst findITerm X] getNet]] {
+      dict set stretch_of $name "free stretch $part"
+    }
+  }
+}
+set stretches [lsort -dictionary $stretches]
 set arrivals {}
 foreach clock {clk ring_clk} {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -83,6 +96,9 @@ foreach clock {clk ring_clk} {
     set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : "free"}]
     dict lappend arrivals $clock [get_property $pin arrival_max_rise]
     dict lappend arrivals "$clock $group" [get_property $pin arrival_max_rise]
+    if {$group eq "free" && [dict exists $stretch_of [$inst getName]]} {
+      dict lappend arrivals "$clock [dict get $stretch_of [$inst getName]]" [get_property $pin arrival_max_rise]
+    }
   }
 }
 
@@ -91,7 +107,7 @@ puts $stream "clock arrival at $corner, $parasitics parasitics (ns)"
 puts $stream [format "%-46s %6s %8s %8s %8s %8s" group sinks min mean max skew]
 foreach clock {clk ring_clk} {
   puts $stream [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f" "$clock registers" {*}[summary [dict get $arrivals $clock]]]
-  foreach group [concat free $gates] {
+  foreach group [concat free $stretches $gates] {
     if {[dict exists $arrivals "$clock $group"]} {
       puts $stream [format "%-46s %6d %8.3f %8.3f %8.3f %8.3f" "$clock $group" {*}[summary [dict get $arrivals "$clock $group"]]]
     }

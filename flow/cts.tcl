@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db build/dbb/5_1_scan.odb
 read_constraints func
 source flow/rc_table.tcl
+source flow/clock_balance.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_kit_dont_use
 set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer
@@ -27,10 +28,48 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set clk [$block findNet clk]
 set ring_net [$block findNet ring_clk]
 
+# loads of a net, {x y iterm} in microns, sorted by x
+proc sink_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+  }
+  return [lsort -real -index 0 $loads]
+}
+
+# loads sorted by x, cut into stretches: a new stretch starts where a load lies
+# more than the given length east of its stretch's first load
+proc stretches {loads length} {
+  set parts {}
+  set part {}
+  foreach load $loads {
+    if {[llength $part] && [lindex $load 0] > [lindex $part 0 0] + $length} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $load
+  }
+  if {[llength $part]} {
+    lappend parts $part
+  }
+  return $parts
+}
+
+proc middle {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  return [list $x $y]
+}
+
 # A gate whose registers stretch along the core gets copies, one for each 600 um
-# of stretch, each at the middle of its own registers with the same enables. One
-# tree across the core spread its registers over 0.35 ns at slow (run 07), and the
-# copies' trees stay compact.
+# stretch of its registers from west to east, each at the middle of its own
+# registers with the same enables. One tree across the core spread its registers
+# over 0.35 ns at slow (run 07), and copies that split the registers into equal
+# counts still spanned up to 2 mm where the registers lie unevenly; a stretch
+# bounds each copy's tree.
 set clone_span 700.0
 set clone_stretch 600.0
 set clones 0
@@ -40,27 +79,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$gated_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
-    }
-  }
-  set loads [lsort -real -index 0 $loads]
+  set loads [sink_loads $gated_net]
   set span [expr {[lindex $loads end 0] - [lindex $loads 0 0]}]
   if {$span <= $clone_span} {
     continue
   }
-  set parts [expr {int(ceil($span / $clone_stretch))}]
-  for {set part 0} {$part < $parts} {incr part} {
-    set first [expr {$part * [llength $loads] / $parts}]
-    set next [expr {($part + 1) * [llength $loads] / $parts}]
-    set chunk [lrange $loads $first [expr {$next - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk]}]
+  set parts [stretches $loads $clone_stretch]
+  set part 0
+  foreach chunk $parts {
+    lassign [middle $chunk] x y
     if {$part == 0} {
       place_at $inst $x $y
+      incr part
       continue
     }
     set clone [odb::dbInst_create $block $master [$inst getName]_$part]
@@ -78,9 +108,10 @@ foreach inst [$block getInsts] {
       $iterm connect $clone_net
     }
     place_at $clone $x $y
+    incr part
     incr clones
   }
-  puts [format "clock gate %s: %d registers over %.0f um, %d copies" [$inst getName] [llength $loads] $span [expr {$parts - 1}]]
+  puts [format "clock gate %s: %d registers over %.0f um, %d copies" [$inst getName] [llength $loads] $span [expr {[llength $parts] - 1}]]
 }
 puts "clock gate copies: $clones"
 
@@ -130,13 +161,39 @@ foreach iterm [$clk getITerms] {
 [$spine findITerm A] connect $trunk
 [$spine findITerm X] connect $spine_net
 
+# The free clk registers are cut into 600 um stretches from west to east, each
+# with a root buffer of its own at its middle, driven from the spine. One tree
+# over the whole core hung leaves up to 1.1 mm from their parents, and its
+# registers spread over 0.19 ns at typical on global-route parasitics; each
+# stretch's tree stays compact, and the stretches are balanced as groups below.
+set free_parts {}
+set free_nets {}
+foreach chunk [stretches [sink_loads $spine_net] $clone_stretch] {
+  set part [llength $free_parts]
+  set free_root [odb::dbInst_create $block $root_master clock_free_$part]
+  set free_net [clock_net clock_free_${part}_net]
+  foreach load $chunk {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $free_net
+  }
+  [$free_root findITerm A] connect $spine_net
+  [$free_root findITerm X] connect $free_net
+  place_at $free_root {*}[middle $chunk]
+  lappend free_parts $free_root
+  lappend free_nets [$free_net getName]
+}
+if {[llength $free_parts] > 8} {
+  utl::error FLW 42 "[llength $free_parts] free clk stretches exceed the kit's fanout limit of 8 on the spine"
+}
+puts "free clk stretches: [llength $free_parts]"
+
 # Each clk gate gets a buffer of its own beside the spine buffer, so every branch
 # starts near the same level. The tree builder moves the gate to the root of its
 # tree, at the middle of its registers, and the buffer drives the wire out to it
 # while the trunk stays short. The buffer is the delay cell of the gate steps
-# below, so the load ahead of it stays the same as delay buffers go in. The branch
-# buffers hang in sevens on buffers of their own, for the kit's fanout limit of 8.
-set delay_cell sg13g2_buf_4
+# below (flow/clock_balance.tcl), so the load ahead of it stays the same as delay
+# buffers go in. The branch buffers hang in sevens on buffers of their own, for
+# the kit's fanout limit of 8.
 set index 0
 foreach gate $clk_gates {
   if {$index % 7 == 0} {
@@ -194,7 +251,7 @@ foreach iterm $sram_clock_pins {
 
 # leaves of at most 8 sinks, the kit's fanout limit
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [concat clock_spine_net clock_sram ring_clock_tree $gated_nets] \
+clock_tree_synthesis -clk_nets [concat $free_nets clock_sram ring_clock_tree $gated_nets] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -distance_between_buffers 200 \
@@ -233,8 +290,9 @@ foreach net [$block getNets] {
 }
 puts "clock fanout splits: $splits"
 
-# The wires from the spine and from the ring_clk pin out to the gates' trees are
-# left unbuffered by the tree builder, up to 2 mm long. The placement estimate
+# The wires from the spine and from the ring_clk pin out to the gates' trees and
+# the free stretches' roots are left unbuffered by the tree builder, up to 2 mm
+# long. The placement estimate
 # read their delays up to 0.3 ns off extraction (run 07), which undid the balance
 # of the groups, so each such wire gets a repeater every 250 um and its delay
 # rests on cells.
@@ -249,7 +307,8 @@ proc repeat_wire {load_iterm x0 y0} {
   set iterm $load_iterm
   set x_leg [expr {abs($x1 - $x0)}]
 
-  # from the load back to the driver, along the x leg first and then the y leg
+  # The wire is taken to run from the driver east or west first and then north or
+  # south to the load; the repeaters go in from the load back to the driver.
   for {set step $count} {$step >= 1} {incr step -1} {
     set from_driver [expr {$length * double($step) / ($count + 1)}]
     if {$from_driver <= $x_leg} {
@@ -273,8 +332,10 @@ proc repeat_wire {load_iterm x0 y0} {
   }
 }
 
-foreach gate [concat $clk_gates $ring_gates] {
-  set input [[$gate findITerm CLK] getNet]
+set far_loads [concat [lmap gate [concat $clk_gates $ring_gates] {$gate findITerm CLK}] \
+  [lmap part $free_parts {$part findITerm A}]]
+foreach load $far_loads {
+  set input [$load getNet]
   set driver_x ""
   foreach iterm [$input getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -286,7 +347,7 @@ foreach gate [concat $clk_gates $ring_gates] {
     set driver_x [$box xMin]
     set driver_y [$box yMin]
   }
-  repeat_wire [$gate findITerm CLK] [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]
+  repeat_wire $load [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]
 }
 puts "clock repeaters: $repeaters"
 
@@ -376,34 +437,6 @@ read_constraints func
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
-# register clock pins below a net, through the tree's buffers
-proc registers_below {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend pins {*}[registers_below [[$inst findITerm X] getNet]]
-    } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
-      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-
-proc arrivals {pins} {
-  return [lmap pin $pins {get_property $pin arrival_max_rise}]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach arrival [arrivals $pins] {
-    set sum [expr {$sum + $arrival}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
 # register pins of each gate's group, and those of the free tree
 proc split_groups {clock gates} {
   set gated {}
@@ -426,40 +459,42 @@ proc split_groups {clock gates} {
   return $free
 }
 
-# a delay buffer ahead of a pin, stacked one row further towards the core middle at each step
-proc delay_pin {pin name step} {
-  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-  set y [expr {$y + ([ord::dbu_to_microns $y] > $::middle_y ? -3780 : 3780) * ($step + 1)}]
-  insert_buffer -buffer_cell $::delay_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
-    -buffer_name $name -net_name ${name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 # The tree builder balances gated branches against the free tree only coarsely, so
 # each group is brought to the free registers' mean arrival at slow. The free tree
 # is delayed first while a group arrives later than it, and then every early group
-# gets buffers ahead of its branch until it arrives with the free ones. Nearly
+# gets buffers ahead of its branch until it arrives with the free ones. The free
+# clk stretches count as groups of their own here, each delayed ahead of its root
+# buffer, so the free mean rises as they are delayed, and every group is judged
+# again at each step: a group that arrived with the free ones at the first step
+# ended 0.19 ns early otherwise. A delay buffer adds about 0.13 ns at slow, so a
+# group is delayed only while it arrives more than half of that early. Nearly
 # every ring_clk register is gated, and the few free ones sit two levels deep
-# against seven or eight for the gated trees, hence up to 20 steps.
-proc balance_groups {clock gates free_pins free_input} {
+# against seven or eight for the gated trees, hence up to 20 steps; small copies
+# of a wide gate sit up to 1.2 ns early, hence up to 16 steps for the groups.
+proc balance_groups {clock gates free_pins free_input {free_parts {}}} {
   set latest [tcl::mathfunc::max {*}[lmap gate $gates {mean_arrival [dict get $::group_pins $gate]}]]
   for {set step 0} {$step < 20 && [mean_arrival $free_pins] < $latest - 0.05} {incr step} {
     puts [format "%s free step %d: free %.3f ns, latest group %.3f ns" $clock $step [mean_arrival $free_pins] $latest]
     delay_pin $free_input ${clock}_free_delay_$step $step
     estimate_parasitics -placement
   }
-  set early $gates
-  for {set step 0} {$step < 10 && [llength $early]} {incr step} {
+  set delays {}
+  for {set step 0} {$step < 16} {incr step} {
     set free_mean [mean_arrival $free_pins]
-    set waiting {}
-    foreach gate $early {
+    set early 0
+    foreach gate [concat $gates $free_parts] {
       set mean [mean_arrival [dict get $::group_pins $gate]]
-      puts [format "%s gate step %d: %s %.3f ns, free %.3f ns" $clock $step [$gate getName] $mean $free_mean]
-      if {$mean < $free_mean - 0.05} {
-        delay_pin [dict get $::group_input $gate] ${clock}_gate_delay_${step}_[llength $waiting] $step
-        lappend waiting $gate
+      if {$mean < $free_mean - $::half_step} {
+        puts [format "%s gate step %d: %s %.3f ns, free %.3f ns" $clock $step [$gate getName] $mean $free_mean]
+        set count [expr {[dict exists $delays $gate] ? [dict get $delays $gate] : 0}]
+        delay_pin [dict get $::group_input $gate] ${clock}_gate_delay_${step}_$early $count
+        dict set delays $gate [incr count]
+        incr early
       }
     }
-    set early $waiting
+    if {!$early} {
+      break
+    }
     estimate_parasitics -placement
   }
 }
@@ -531,18 +566,22 @@ proc balance_depth {clock trees pins} {
 
 # clk trees by depth, then the groups, each delayed ahead of its own trunk buffer
 set depth_delays 0
-balance_depth clk [concat [$block findNet clock_spine_net] [lmap gate $clk_gates {[$gate findITerm GCLK] getNet}]] \
+balance_depth clk [concat [lmap name $free_nets {$block findNet $name}] [lmap gate $clk_gates {[$gate findITerm GCLK] getNet}]] \
   [all_registers -clock clk -clock_pins]
 
 foreach gate $clk_gates {
   dict set group_input $gate [get_pins [[dict get $branch_driver $gate] getName]/A]
 }
 set free_pins [split_groups clk $clk_gates]
+foreach part $free_parts {
+  dict set group_pins $part [registers_below [[$part findITerm X] getNet]]
+  dict set group_input $part [get_pins [$part getName]/A]
+}
 set gated_pins [concat {*}[lmap gate $clk_gates {dict get $group_pins $gate}]]
 set register_pins [concat $gated_pins $free_pins]
 set sram_pins [get_pins */A_CLK]
 if {[llength $clk_gates]} {
-  balance_groups clk $clk_gates $free_pins [get_pins clock_spine/A]
+  balance_groups clk $clk_gates $free_pins [get_pins clock_spine/A] $free_parts
 }
 
 # SRAM clocks lead the registers' mean by 1.0 to 1.1 ns at slow, the middle of
@@ -621,6 +660,9 @@ puts $stream [format "clk arrival at slow: registers %.3f ns mean (free %.3f, %d
 puts $stream [format "ring_clk arrival at slow: registers %.3f to %.3f ns, %d delay buffers ahead of early branches" \
   [tcl::mathfunc::min {*}[arrivals $ring_pins]] [tcl::mathfunc::max {*}[arrivals $ring_pins]] $ring_delays]
 set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+set free_means [lmap part $free_parts {mean_arrival [dict get $group_pins $part]}]
+puts $stream [format "clk free stretches at slow: %d, means %.3f to %.3f ns" [llength $free_parts] \
+  [tcl::mathfunc::min {*}$free_means] [tcl::mathfunc::max {*}$free_means]]
 puts $stream "clock gate copies $clones, clock repeaters $repeaters, hold buffers $hold_buffers"
 puts $stream "setup margin: 0.3 ns, from routing detours on long nets and repair at global route"
 close $stream

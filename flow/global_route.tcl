@@ -3,6 +3,7 @@ read_db build/dbb/5_2_cts.odb
 set ::clock_tree_built 1
 read_constraints func
 source flow/rc_table.tcl
+source flow/clock_balance.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_kit_dont_use
 set_routing_layers -signal $kit_min_routing_layer-$kit_max_routing_layer
@@ -57,6 +58,32 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock groups again, on global-route parasitics. The tree stage balances the
+# groups on the placement estimate, which put the gated groups' means up to 0.15 ns
+# apart once extracted (run 07) and read the ring_clk spread at 0.31 ns where
+# global route read 0.10 ns (a trial at commit ad9c6bb). Each group is brought to
+# the latest group's mean at slow, and SRAM clock pins that would then lead the
+# registers by more than 1.15 ns get a buffer of their own.
+set core [$block getCoreArea]
+set middle_y [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+proc group_span {clock} {
+  set means [dict values [group_means [clock_groups $clock]]]
+  return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+set spans_before [lmap clock {clk ring_clk} {group_span $clock}]
+set estimate {estimate_parasitics -global_routing}
+set clock_delays [balance_groups_routed clk clock_route_delay $estimate]
+incr clock_delays [balance_groups_routed ring_clk ring_route_delay $estimate]
+incr clock_delays [delay_leading_srams 1.15 clock_route_sram_delay $estimate]
+if {$clock_delays} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set spans_after [lmap clock {clk ring_clk} {group_span $clock}]
+puts "global route: $clock_delays clock delay buffers, group means at slow $spans_before before, $spans_after after"
+
 # With the fitted table the global-route estimate matches extraction on average,
 # but about a tenth of the long nets carry 40% more capacitance than it gives
 # them, so setup is repaired here to a margin of 0.15 ns, and slew and
@@ -94,6 +121,11 @@ set stream [open build/dbb/reports/6_1_grt.notes.txt w]
 puts $stream "stage 6_1_grt"
 puts $stream "global route usage $usage %, overflow $overflow (largest $horizontal horizontal, $vertical vertical)"
 puts $stream "SRAM outputs buffered beside the pin before routing $sram_buffers"
+foreach clock {clk ring_clk} before $spans_before after $spans_after {
+  puts $stream "$clock group means at slow, global-route parasitics: $before before, $after after balancing"
+}
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+puts $stream "clock delay buffers $clock_delays, hold buffers in the design $hold_buffers"
 foreach load [macro_output_loads] {
   lassign $load inst_name share master pin value limit scene
   puts $stream [format "SRAM output load %s (%s): %s %.2f fF of %.2f fF at %s, %.1f%%" \
