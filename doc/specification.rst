@@ -697,25 +697,31 @@ are the block's supply pins, fed by the chip's TopMetal2. The static drop
 limit is 3% per rail. Filler cells only, no decap.
 
 The clock enters at the south centre. A trunk runs north to the middle of the
-core and a spine east and west along its middle. Leaves hold at most 8 sinks
-(the kit's fanout limit). Every ``clk`` clock gate is fed by a buffer of its
-own beside the spine buffer, and the tree builder moves the gate to the root of
-its branch, at the middle of its registers. A gate whose registers stretch over
-more than 700 um of the core is copied, one copy for each 600 um, and each copy
-drives the registers of its own stretch from their middle, with the gate's
-enables. The wires from the spine buffers and from the ``ring_clk`` pin out to
-the gates get a repeater every 250 um. The SRAM clock pins have their own short branches and are clocked 0.8
-to 1.2 ns at slow before the registers' mean, which gives the read path that
-time and covers most of the SRAM inputs' hold. The ``ring_clk`` pin feeds a
-root buffer for the free ring registers and the four ``ring_clk`` gates.
+core, where the spine buffer drives the free ``clk`` registers and each gate's
+branch. Leaves hold at most 8 sinks (the kit's fanout limit). The free ``clk``
+registers are cut into stretches of 600 um from west to east, each with a root
+buffer of its own at the middle of its registers, driven from the spine buffer.
+Every ``clk`` clock gate is fed by a buffer of its own beside the spine buffer,
+and the tree builder moves the gate to the root of its branch, at the middle of
+its registers. A gate whose registers stretch over more than 700 um of the core
+is copied, one copy for each 600 um stretch of its registers from west to east,
+and each copy drives the registers of its own stretch from their middle, with
+the gate's enables. The wires from the spine buffer to the free stretches'
+roots, from the gates' branch buffers to the gates, and from the ``ring_clk``
+pin to the ``ring_clk`` gates get a repeater every 250 um. The SRAM clock pins
+have their own short branches and are clocked 0.8 to 1.2 ns at slow before the
+registers' mean, which gives the read path that time and covers most of the
+SRAM inputs' hold. The ``ring_clk`` pin feeds a root buffer for the free ring
+registers and the ``ring_clk`` gates with their copies.
 
 Every tree, free or gated, is balanced by depth, because the tree builder puts
 a repeater on its longest branches: every group of branches with no register
 at the deepest level gets one buffer ahead of it. Registers that the tree
 leaves on a branch net move to the nearest leaf buffer with room. The gated
-groups of each clock are then brought to the free registers' mean arrival at
-slow: the free tree is delayed while a group arrives later than it, and every
-earlier group gets buffers ahead of its branch.
+groups of each clock, and the free ``clk`` stretches, are then brought to the
+free registers' mean arrival at slow: the free tree is delayed while a group
+arrives later than it, and every earlier group or stretch gets buffers ahead of
+its branch.
 
 Clock gating
 ------------
@@ -953,8 +959,9 @@ clock tree     0.3 ns  routing detours on long nets and repair at global route
 global route   0.5 ns  the global-route estimate, 0.21 ns pessimistic against
                        extraction on run 04, and 0.47 ns optimistic on run 03 with a
                        table fitted to all nets
-detail route   0.5 ns  the ECO stage's setup repair on the same extraction as
-                       sign-off (0.49 ns on run 03, 0.46 ns on run 05)
+detail route   0.4 ns  the ECO stage's setup repair on the same extraction as
+                       sign-off: 0.006 ns on run 07 with every net annotated, and
+                       detail routing up to 0.2 ns behind global route
 ECO            0.05 ns sign-off extracts the same wires with the same rules and corner
                        factors
 ============== ======= ===============================================================

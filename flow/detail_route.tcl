@@ -34,7 +34,13 @@ regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
 set stream [open build/dbb/reports/6_2_drt.notes.txt w]
 puts $stream "stage 6_2_drt"
 puts $stream "router markers $markers, antenna violations on $antenna_nets nets"
-puts $stream "setup margin: 0.5 ns, from the ECO stage's setup repair on the same extraction as sign-off (0.49 ns on run 03, 0.46 ns on run 05, 0.006 ns on run 07)"
+# The report reads the same extraction as sign-off now that every loaded driver is
+# annotated, so the margin covers only what the ECO stage repairs: 0.006 ns on run
+# 07 once its 16 lost clock nets were read, and detail routing that read 0.20 ns
+# behind global route on a trial of the copied gates, twice that held back. The
+# 0.49 and 0.46 ns of runs 03 and 05 came from reports that could lose nets in the
+# same way, and are not relied on.
+puts $stream "setup margin: 0.4 ns, from the ECO stage's setup repair on the same extraction as sign-off (0.006 ns on run 07 with every net annotated, up to 0.2 ns seen behind global route)"
 close $stream
 
 write_db build/dbb/6_2_drt.odb
