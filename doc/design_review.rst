@@ -277,3 +277,129 @@ The reviewer also asked whether rounds can run back to back while the bank
 gate closes, how dropped symbols reach the interleaver memory, and whether the
 ack synchronizers reset with their domain. None of these changes with the
 gating, and each is covered as before (review cases 4, 10 and 8 above).
+
+Clock tree review
+-----------------
+
+The clock tree of release 1.2 (specification, Power and clock) was reviewed
+twice by reviewers who had only the specification and the change. The first
+review read the copies of wide gates and the repeaters, the second the free
+``clk`` stretches, the balance at global route and the copies cut by stretch.
+The second reviewer ran the scripts' procedures on a global-routed database of
+an earlier version of the change (clock tree stage without the stretch-wise
+judging of every group, global route balance without the ``ring_clk`` root)
+and measured what the table gives. Findings C1 to C5 are the first review's,
+C6 to C12 the second's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Copies of a gate split by equal register counts spanned up to 2 mm
+       where the registers lie unevenly, so a copy's tree was as wide as the
+       gate's had been.
+     - moderate
+     - Copies are cut by 600 um stretch of their registers from west to
+       east.
+     - the clock report by group (``6_final.clock.typ.txt``), run 08
+   * - C2
+     - The enable nets run out to copies up to 2 mm away, so the gating
+       checks on the copies' enable pins could fail where the original's
+       passed.
+     - moderate
+     - None needed: on global-route parasitics the copies' gating checks
+       have at least 1.045 ns of setup and 1.128 ns of hold at slow.
+     - the clock report's gate lines (setup and hold at each gate cell) and
+       sign-off ``slack``, run 08
+   * - C3
+     - The repeaters and the parallel wires out to copies toggle in every
+       cycle and add clock tree power.
+     - minor
+     - None in the flow. The clock tree's power is reported against run 07.
+     - the power split of run 08
+   * - C4
+     - The repeater placement's comment described the path from the load,
+       while the code runs from the driver east or west first.
+     - minor
+     - The comment is corrected.
+     - reading of ``flow/cts.tcl``
+   * - C5
+     - The specification spoke of the four ``ring_clk`` gates and of
+       repeaters from the spine buffers, and the detail-route margin rested on
+       runs 03 and 05.
+     - minor
+     - The text names the copies and the branch buffers, and the margin is
+       restated from run 07's fully annotated extraction (specification,
+       Stage margins).
+     - reading of the specification
+   * - C6
+     - The chains are stitched before the tree stage makes copies and
+       stretches, so chains pass between copies of one gate (51 links) and
+       between free stretches (35 links), where the scan notes count 41 links
+       between gates. Worst shift hold at fast on global-route parasitics:
+       0.058 ns between copies, 0.084 ns between stretches, 0.134 ns inside
+       one tree. The flow repairs hold in ``func`` only.
+     - moderate
+     - Not fixed in release 1.2. The specification now says that chains do
+       not follow copies and stretches. Stitching after the tree, or by the
+       stretch that each flop will fall in, is left open.
+     - sign-off ``slack`` in ``shift`` at fast, run 08
+   * - C7
+     - The 600 um rule leaves copies of two or three registers and a free
+       stretch of 11. ``u_ring.u_config_gate.u_cell_2`` has 13 buffers of its
+       own (about 105 uW at typical) for three registers that would cost
+       about 18 uW ungated.
+     - moderate
+     - Not fixed in release 1.2. Merging stretches of fewer than about 32
+       registers into a neighbour is left open.
+     - the clock report by group and the power split, run 08
+   * - C8
+     - At the tree stage the spine is delayed before the free stretches are
+       balanced, and the stretch delays then raise the free mean from 2.556
+       to 2.744 ns at slow, so every group ends about 0.17 ns later than
+       needed, with 155 gate delay buffers.
+     - moderate
+     - Not fixed in release 1.2. The global route balance sets the final
+       spread, so the cost is insertion delay and power. Balancing the
+       stretches first is left open.
+     - the tree stage log and notes, run 08
+   * - C9
+     - 5 of the 9 hold buffer chains on register paths run between copies or
+       stretches of one group (``history`` across turn gate copies, free
+       stretch 6 to 5), whose clock paths share nothing below the spine or the
+       gate trunk.
+     - minor
+     - Not fixed in release 1.2 (follows C6 to C8). The hold buffers of each
+       stage are counted in the run record.
+     - the stage notes, run 08
+   * - C10
+     - The specification did not describe the balance at global route, its
+       target or its 1.15 ns SRAM bound.
+     - minor
+     - The specification describes it.
+     - reading of the specification
+   * - C11
+     - Where a gate's input net has no driving cell, the repeaters start at
+       the ``ring_clk`` port's edge, 10.6 um outside the core.
+     - minor
+     - Not fixed in release 1.2. It did not happen in the reviewed database
+       or in run 08, where the tree builder buffers the port net first.
+     - detailed placement's check in the tree stage log, run 08
+   * - C12
+     - Copies are placed at their stretch's middle and then moved beside the
+       spine or the pin with the other gates, so only the tree builder puts
+       them over their registers.
+     - minor
+     - Not fixed in release 1.2. The first placement has no effect.
+     - reading of ``flow/cts.tcl``
+
+The reviewer also checked that no clock net has more than 8 loads, that no net
+is named like an instance, that every net has a global route guide, and that
+every copy's clock, enable and test enable pins are connected like its
+original's. All four held on the reviewed database.

@@ -723,6 +723,16 @@ free registers' mean arrival at slow: the free tree is delayed while a group
 arrives later than it, and every earlier group or stretch gets buffers ahead of
 its branch.
 
+The placement estimate puts the groups' means up to 0.27 ns apart at slow once
+global route has run, so global route balances the groups again on its own
+parasitics. Each gate, copy, free ``clk`` stretch and the free ``ring_clk``
+registers count as one group, and a group that arrives more than 0.065 ns (half
+a delay buffer) before the latest group's mean at slow gets a delay buffer ahead
+of its input, up to four. The latest group cannot be made earlier, so it sets
+the target, taken once before the first step. An SRAM clock pin that would then
+lead the registers' mean by more than 1.15 ns at slow gets a delay buffer
+beside the pin.
+
 Clock gating
 ------------
 
@@ -905,8 +915,11 @@ Scan
 ----
 
 Full scan with eight chains in the ``clk`` domain and one in the ``ring_clk``
-domain, stitched by location and one clock group at a time, so that a chain
-links two gated groups only where it passes from one to the next. No chain mixes clocks and no chain ends on a
+domain, stitched by location and one clock gate's group at a time, so that a
+chain links two gated groups only where it passes from one to the next. The
+chains are stitched before the clock tree, so they do not follow the copies of
+wide gates or the free ``clk`` stretches, which the tree stage makes later, and a
+chain can pass between them anywhere. No chain mixes clocks and no chain ends on a
 synchronizer's first stage. In ``shift`` the clock gates are open and the
 reset synchronizers are bypassed. ``scan_out`` is driven low until scan
 insertion.
