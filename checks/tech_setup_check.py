@@ -365,7 +365,9 @@ def main():
     judge("antenna", " ".join(kit_diodes), f"{' '.join(sorted(diodes))}, margin {max(margins, default=0):g}%",
           failures, bool(margins) and min(margins) > 0)
 
+    # the tree stage with the scripts that it sources, which set some of its cell names
     tree = scripts.get("cts.tcl", "")
+    tree += "".join(scripts.get(name, "") for name in re.findall(r"^\s*source\s+flow/(\w+\.tcl)", tree, re.M))
     names = dict(re.findall(r"^\s*set\s+(\w+)\s+(sg13g2_\w+)\s*$", tree, re.M))
     # cts.tcl runs at global level, so $::name inside a proc is the same variable
     tree = re.sub(r"\$(?:::)?(\w+)", lambda found: names.get(found.group(1), found.group(0)), tree)
