@@ -4,14 +4,14 @@ Tormentil-DBB integration notes
 Tormentil-DBB is delivered as one flat hard block, ``dbb``, for the chip's
 top level. It sits between the radio to the south and the MCU subsystem to the
 north, with its long axis east-west. It is built on IHP SG13G2 with seven SRAM
-macros and 71,188 placed cells (run 07). The function and the port
+macros and 70,365 placed cells (run 08). The function and the port
 behaviour are in the Tormentil-DBB specification and the Tormentil-DBB
 interface, and the kit set-up is in Technology set-up.
 
-Figures below come from run 07 (the clock-gated RTL of release 1.1, built from
-an empty build folder with the flow of commit 4cda283 and signed off there)
-unless another run is named. The runs are recorded in Runs and in Run 07:
-clock gating, release 1.1.
+Figures below come from run 08 (release 1.1's clock-gated RTL, built from an
+empty build folder in one pass with the flow of commit 1bb23de and signed off
+there) unless another run is named. The runs are recorded in Runs and in Run
+08: sign-off closure, release 1.2.
 
 Outline
 -------
@@ -138,16 +138,16 @@ the feed points to the cells alone. The drop in the chip's grid between its
 pads and the feed points comes on top and must fit in what is left.
 
 ==== =========================== ====== =================
-rail block drop, run 07, typical budget left for the chip
+rail block drop, run 08, typical budget left for the chip
 ==== =========================== ====== =================
-VDD  1.31 mV (0.11%)             36 mV  34.7 mV
-VSS  2.07 mV (0.17%)             36 mV  33.9 mV
+VDD  1.66 mV (0.14%)             36 mV  34.3 mV
+VSS  2.62 mV (0.22%)             36 mV  33.4 mV
 ==== =========================== ====== =================
 
-In run 06 the worst VDD point was a filler at the west core edge near (12.0,
-408.2) um and the worst VSS point a clock buffer near (3,179.8, 525.8) um. The
-drop is static and rests on the typical power of run 07 (31.4 mW, about
-26 mA).
+In run 08 the worst VDD point was a buffer near (1,846.8, 370.9) um and the
+worst VSS point a clock delay buffer beside the spine near (1,732.7, 381.4) um.
+The drop is static and rests on the typical power of run 08 (35.1 mW, about
+29 mA).
 
 Clocks
 ------
@@ -158,21 +158,32 @@ divided inside the block. Every crossing between them lies in the ring station
 and is a four-phase handshake through two-stage synchronizers.
 
 ``clk`` enters at the south centre. A trunk runs north to the middle of the
-core and a spine east and west. Thirteen clock gates on ``clk`` and four on
-``ring_clk`` (sg13g2_slgcp_1, test enable from ``scan_en``) each drive a tree
-of their own, fed from the trunk or from a root buffer at the ``ring_clk`` pin
-(specification, Clock gating). Leaves drive at most 8 sinks. Run 07 measured a
-``clk`` register skew of 295 ps at typical (plan 150 ps, run 06 107 ps) and
-347 ps at slow, and a ``ring_clk`` skew of 280 ps at typical and 481 ps at
-slow. Sign-off's clock, slack and port skew checks pass at every corner. The
-ring's 50 ns period leaves its paths tens of ns of slack either way. The clock
-trees' insertion delays at each corner are given in the Liberty views.
+core, where the spine buffer drives seven root buffers, one for each 600 um
+stretch of the free ``clk`` registers. Thirteen clock gates on ``clk`` and four
+on ``ring_clk`` (sg13g2_slgcp_1, test enable from ``scan_en``) each drive a tree
+of their own, and the seven gates whose registers spread over more than 700 um
+have 21 copies, one for each further 600 um stretch, all on the gate's enables.
+The ``clk`` gates are fed from buffers beside the spine, the ``ring_clk`` gates
+and the free ring registers' root buffer from the ``ring_clk`` pin, and the
+wires out to the gates and the stretch roots carry a repeater every 250 um
+(specification, Power and clock). Leaves drive at most 8 sinks. The groups are
+balanced at the tree stage on the placement estimate and again at global route
+on its own parasitics.
+
+Run 08 measured a register skew of 191 ps on ``clk`` (plan 150 ps, run 07
+295 ps) and 127 ps on ``ring_clk`` (run 07 280 ps) at typical, extracted, and
+314 ps and 132 ps at slow. Global route read the ``clk`` groups within 122 ps
+at typical, and the extraction moves the groups' means by different amounts
+(up to 0.12 ns), so the ``clk`` skew is still open. Sign-off's clock, slack and
+port skew checks pass at every corner. The ring's 50 ns period leaves its paths
+tens of ns of slack either way. The clock trees' insertion delays at each
+corner are given in the Liberty views.
 
 The SRAM clock pins have their own branch from a buffer at the ``clk`` pin,
 with a buffer beside each macro's clock pin. They are planned to lead the mean
 register clock by 0.8 to 1.2 ns at slow, which gives the SRAM read path the
-time that its 5.3 ns access leaves short. In run 07 the seven SRAM clocks led
-by 0.970 to 1.128 ns at slow, and by 0.634 to 0.702 ns at typical.
+time that its 5.3 ns access leaves short. In run 08 the seven SRAM clocks led
+by 1.012 to 1.097 ns at slow, and by 0.630 to 0.693 ns at typical.
 
 Port budgets
 ------------
@@ -253,15 +264,17 @@ settings, which in OpenROAD annotate every driver.
 Scan and test
 -------------
 
-There are nine full-scan chains, stitched by location after placement. The
-``clk`` flops, those behind the clock gates included, are split into
-eight strips of equal count from west to east, and each strip is ordered from
-its ``scan_in`` pin by nearest neighbour. The ``ring_clk`` flops form the
+There are nine full-scan chains, stitched by location after placement and
+before the clock tree. The ``clk`` flops, those behind the clock gates
+included, are split into eight strips of equal count from west to east, and
+each strip is ordered from its ``scan_in`` pin by nearest neighbour, one clock
+gate's group at a time. The chains do not follow the gate copies or the free
+stretches that the tree stage makes later. The ``ring_clk`` flops form the
 ninth chain. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. No chain
 mixes clocks, and no chain begins or ends on a synchronizer's first stage.
 
 ======= ========= ==============
-chain   clock     flops, run 07
+chain   clock     flops, run 08
 ======= ========= ==============
 0, 1, 2 clk       877 each
 3       clk       878
@@ -270,7 +283,7 @@ chain   clock     flops, run 07
 8       ring_clk  811
 ======= ========= ==============
 
-Run 07 has 7,829 scan flops, so a full load takes 878 shift cycles. Each
+Run 08 has 7,829 scan flops, so a full load takes 878 shift cycles. Each
 ``scan_in`` pin drives its chain through a buffer. Each ``scan_out`` pin is
 driven through a buffer by an AND of the last flop and ``scan_en``, so it
 reads 0 in ``func``.
@@ -280,7 +293,7 @@ clocks at 50 ns, and holds both resets released. ``scan_en`` opens the clock
 gates through their test enable. ``test_mode`` bypasses both reset
 synchronizers and holds every SRAM's memory enable low. The SRAMs' BIST ports
 are tied off and ``A_DLY`` is tied to 1. The own scan flush check shifted all
-nine chains of the run 07 netlist with 0 failures.
+nine chains of the run 08 netlist with 0 failures.
 
 Resets
 ------
@@ -330,8 +343,8 @@ Not checked
   flow places no metal fill, so the chip's fill step must cover the block.
 - The inside of the SRAM macros is a black box to DRC and LVS.
 - Power and IR drop rest on the typical corner alone and are estimates. The
-  31.4 mW of run 07 (68.8 mW in run 06, before the clock gating) comes from a
-  zero-delay workload run, which leaves out glitch power.
+  35.1 mW of run 08 (31.4 mW in run 07, 68.8 mW in run 06 before the clock
+  gating) comes from a zero-delay workload run, which leaves out glitch power.
 - The slow and fast parasitics are the nominal extraction scaled by 12%,
   because the kit's extraction rules have a nominal corner only.
 - Equivalence was checked with ``scan_en`` and ``test_mode`` at 0, and
@@ -343,10 +356,15 @@ Not checked
 Known weaknesses
 ----------------
 
-- Power at typical is 31.4 mW in run 07, after the clock gating of release
-  1.1, against 68.8 mW in runs 05 and 06. The free ``clk`` tree still takes
-  14.2 mW, and the register skew is 295 ps on ``clk`` and 280 ps on
-  ``ring_clk`` at typical against the plan's 150 ps.
+- Power at typical is 35.1 mW in run 08, against 31.4 mW in run 07 and
+  68.8 mW before the clock gating. The ``clk`` tree ahead of the gates takes
+  17.6 mW, with 262 delay buffers, 82 repeaters and the stretch roots toggling
+  in every cycle. The ``clk`` register skew is 191 ps at typical against the
+  plan's 150 ps.
+- Scan chains are stitched before the clock tree and cross the gate copies and
+  free stretches, whose clock paths share nothing below the spine. The worst
+  hold of either mode, +0.031 ns at fast in run 08, is such a link
+  (``cfg[75]`` to ``cfg[78]``), and the flow repairs hold in ``func`` only.
 - The lanes are not in index order. The placer puts them in three groups by
   broadcast register in the west half, and ``ring_station`` sits east of the
   middle. Lane fences kept the order but cost more than 3 ns of setup at global

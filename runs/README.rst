@@ -110,3 +110,13 @@ before the clock tree is with ideal clocks and is not a sign-off figure.
      - 0 router markers, 0 DRC markers (main rules)
      - 71,188
      - 2,664,514
+   * - `08 <08_release_1_2.rst>`_
+     - 1bb23de (build from empty, one pass)
+     - whole flow from an empty build folder, ECO, views, whole sign-off, release run
+     - +0.060 (extracted)
+     - 0
+     - +0.031 (sign-off)
+     - 0
+     - 0 router markers, 0 DRC markers (main rules)
+     - 70,365
+     - 2,664,514
