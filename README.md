@@ -126,7 +126,7 @@ signoff/dbb.toml --release` on run 08, with the lock compared, ends in
 `SIGNOFF FAIL dbb (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults`,
 since a release takes no pending row and the mutant bar is the one open item.
 
-The release is the commit tagged `release-1.2`. Its flow is that
+The release is the commit tagged `release-1.2` (74170bc). Its flow is that
 of commit 1bb23de, which built run 08, and later commits change only
 documents, records, the pending list and the technology set-up check. The
 views of run 08, in `build/dbb/views`:
