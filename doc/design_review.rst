@@ -314,7 +314,9 @@ C6 to C12 the second's.
        passed.
      - moderate
      - None needed: on global-route parasitics the copies' gating checks
-       have at least 1.045 ns of setup and 1.128 ns of hold at slow.
+       have at least 1.045 ns of setup and 1.128 ns of hold at slow, and in
+       run 08, extracted, every gate cell keeps at least 1.165 ns of setup
+       and 0.859 ns of hold at slow.
      - the clock report's gate lines (setup and hold at each gate cell) and
        sign-off ``slack``, run 08
    * - C3
