@@ -18,11 +18,12 @@ on the placement estimate, with one tree for all 1,973 free ``clk`` registers
 and one tree for each gate across the core. Three causes were read from its
 clock report and placement. The free tree hung leaves up to 1.1 mm from their
 parents, so the free registers alone spread over 0.19 ns at typical on
-global-route parasitics. ``u_frame_sync.u_turn_gate`` (1,224 registers over
-2,992 um) and ``u_ring.u_shift_gate`` (336 over 2,983 um) had one tree each
-across the core. And the placement estimate put the groups' means up to
-0.27 ns apart at slow once global route had run, while the tree stage had
-balanced them within 0.05 ns.
+global-route parasitics (a build of the flow at commit 0190fbd, stopped after
+global route). ``u_frame_sync.u_turn_gate`` (1,224 registers over 2,992 um)
+and ``u_ring.u_shift_gate`` (336 over 2,983 um) had one tree each across the
+core. And global-route parasitics put the groups' means up to 0.20 ns apart at
+slow in run 08 (0.27 ns in a trial of the same tree stage), where the tree
+stage had balanced them on the placement estimate.
 
 The tree stage now cuts the free ``clk`` registers into seven 600 um stretches
 with a root buffer each, copies the seven gates whose registers spread over
